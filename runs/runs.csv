@@ -1,0 +1,11 @@
+run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,cells,note
+synth_first,working tree,synth,-0.128,-23.813,not timed,,,7481.3,50129,"LANES 4, first complete RTL; 11412 registers; SLVT 13.8%; equal to the RTL only with an x of the RTL left free"
+synth_6e37d25d_lanes4,working tree (RTL 6e37d25d),synth,-0.148,-34.651,not timed,,,7616.1,50939,"LANES 4; 11705 registers; SLVT 13.0%; layout estimate misses by 33 ps; equal to the RTL only with an x of the RTL left free"
+synth_6e37d25d_lanes2,working tree (RTL 6e37d25d),synth,-0.246,-34.700,not timed,,,6510.8,42617,"LANES 2; 10910 registers; SLVT 10.4%; layout estimate meets with 3 ps"
+synth_6e37d25d_lanes4_high,working tree (RTL 6e37d25d),synth,-0.251,-44.474,not timed,,,7546.3,49798,"LANES 4 at high effort, not adopted; SLVT 11.1%; layout estimate meets with 1 ps"
+synth_6e37d25d_lanes2_high,working tree (RTL 6e37d25d),synth,-0.163,-32.280,not timed,,,6456.6,41449,"LANES 2 at high effort, not adopted; SLVT 7.6%; layout estimate meets with 3 ps"
+synth_5071238d_lanes4,working tree (RTL 5071238d),synth,-0.105,-10.444,not timed,,,7631.9,50947,"LANES 4; 11787 registers; SLVT 10.4%; layout estimate meets with 1 ps; equal to the RTL; runs/synth_trial.rst"
+synth_5071238d_lanes2,working tree (RTL 5071238d),synth,-0.141,-20.219,not timed,,,6383.9,41235,"LANES 2; 10909 registers; SLVT 7.2%; layout estimate meets with 3 ps; runs/synth_trial.rst"
+place_5071238d_lanes4,working tree (RTL 5071238d),detail_place,0.021,0.000,-0.007,,,,60434,"LANES 4; 55581 logic cells and 4853 taps and end caps; SLVT 11.9%; ideal clocks, hold misses at the sample bus inputs; 16 chains of 736 to 737; runs/synth_trial.rst"
+place_5071238d_lanes2,working tree (RTL 5071238d),detail_place,0.047,0.000,-0.007,,,,50343,"LANES 2; 45634 logic cells and 4709 taps and end caps; SLVT 9.0%; ideal clocks, hold misses at the sample bus inputs; 16 chains of 681 to 682; runs/synth_trial.rst"
+synth_cc05c60f_lanes4,working tree (RTL cc05c60f),synth,-0.122,-18.049,not timed,,,7615.2,50844,"LANES 4, make synth; 11787 registers; SLVT 10.2%; layout estimate meets with 3 ps; equal to the RTL"
