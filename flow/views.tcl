@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/procs.tcl
+
+set_thread_count $threads
+set reports [stage_dir views]
+
+# Each session writes one view set: VIEW=abstract gives the LEF, netlist and SDC, and VIEW=slow, typical or fast
+# the Liberty model and SPEF of that corner. With several corners in one session the fast model took the slow
+# clock-to-output, which hides hold misses at the top.
+set view $::env(VIEW)
+set corners {slow _SS_ typical _TT_ fast _FF_}
+if {$view ne "abstract" && ![dict exists $corners $view]} {
+    error "VIEW is $view, not abstract, slow, typical or fast"
+}
+
+# LIBRARIES
+# The corner's cell views follow the slow list by name. The SRAM has one typical view, which serves every corner.
+set corner_tag [expr {$view eq "abstract" ? "_SS_" : [dict get $corners $view]}]
+foreach library $slow_libs {
+    read_liberty [string map [list _SS_ $corner_tag] $library]
+}
+foreach library $macro_slow_libs {
+    read_liberty $library
+}
+read_db $build_dir/final/$design.odb
+set ::clock_tree_built 1
+
+if {$view eq "abstract"} {
+    # ABSTRACT, NETLIST AND CONSTRAINTS
+    # Each mode's SDC is written as read on this layout, so its port delays name their reference pins. The first
+    # set_mode takes over the default mode and drops what the shift SDC set there.
+    read_sdc_strict [setting_from_env SHIFT_SDC $root_dir/constraints/shift.sdc]
+    set_propagated_clock [all_clocks]
+    write_sdc $reports/$design.shift.sdc
+    set_mode func
+    read_sdc_strict $func_sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $reports/$design.func.sdc
+    write_abstract_lef $reports/$design.lef
+    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
+} else {
+    # CONSTRAINTS
+    # The model counts the driving cell of the clock port into every arc (25 ps), so the top would read hold from
+    # this block too well. The views are written from the functional SDC without its set_driving_cell lines.
+    set source [open $func_sdc]
+    set lines [split [read $source] "\n"]
+    close $source
+    set model_sdc $reports/model_$view.sdc
+    set stream [open $model_sdc w]
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^\s*set_driving_cell\M} $line]} {
+            incr dropped
+            continue
+        }
+        puts $stream $line
+    }
+    close $stream
+    if {!$dropped} {
+        error "$func_sdc has no set_driving_cell line to drop"
+    }
+    read_sdc_strict $model_sdc
+    set_propagated_clock [all_clocks]
+
+    # PARASITICS
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $reports/$design.$view.spef
+    read_spef $reports/$design.$view.spef
+
+    # TIMING MODEL
+    write_timing_model -library_name ${design}_$view $reports/$design.$view.lib
+    report_worst_slack -max > $reports/slack_$view.rpt
+    report_worst_slack -min >> $reports/slack_$view.rpt
+    report_clock_latency >> $reports/slack_$view.rpt
+}
