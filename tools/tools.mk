@@ -2,6 +2,7 @@
 SYNTH := gatesyn
 PNR := laypnr
 EQUIV := eqcheck
+SIM := poppy
 
 # Versions go into every stamp, so a new tool reruns the stages that it runs.
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
@@ -31,4 +32,98 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 $(SYNTH_DIR)/equiv/equivalent: $(SYNTH_NETLIST)
 	rm -f $@
 	cd $(realpath $(SYNTH_DIR)/equiv) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
+	touch $@
+
+# PLACED EQUIVALENCE
+# The last netlist of the placement flow against the RTL, in functional mode. scan_en is held low, and the scan
+# outputs, which the RTL ties low, are taken off the reference and off a copy of the netlist. The hints are the
+# inner stages of the synthesis run that the layout started from.
+EQUIV_LIBRARIES = $(foreach flavour,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+NETLIST_INPUTS := scripts/write_netlist.tcl flow/settings.tcl flow/procs.tcl
+
+$(PLACED_EQUIV_DIR)/in/$(TOP).v: $(BUILD_DIR)/$(PLACED_STAGE)/$(TOP).odb $(NETLIST_INPUTS)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST_STAGE=$(PLACED_STAGE) NETLIST_OUT=$(PLACED_EQUIV_DIR)/netlist/$(TOP).v \
+	DROP_PORTS=scan_out DROP_PORTS_OUT=$@ \
+	$(PNR) -exit -threads $(THREADS) scripts/write_netlist.tcl 2>&1 | tee $(PLACED_EQUIV_DIR)/netlist.log
+	@test -s $@
+
+$(PLACED_EQUIV_DIR)/in/reference.v: design.json $(RTL_FILES)
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBRARIES)) $(if $(LANES),-G LANES=$(LANES)) \
+	  --remove-port scan_out --findings $(@D)/reference.findings -o $@ $(RTL_FILES) 2>&1 | tee $(PLACED_EQUIV_DIR)/reference.log
+	@test -s $@
+
+$(PLACED_EQUIV_DIR)/equivalent: $(PLACED_EQUIV_DIR)/in/$(TOP).v $(PLACED_EQUIV_DIR)/in/reference.v $(SYNTH_NETLIST)
+	rm -f $@
+	rm -rf $(PLACED_EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/equiv/in/stages $(PLACED_EQUIV_DIR)/in/stages
+	libraries=$$(printf "'%s', " $(EQUIV_LIBRARIES)); printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/$(TOP).v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$${libraries%, }]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(PLACED_EQUIV_DIR)/job.yaml
+	cd $(realpath $(PLACED_EQUIV_DIR)) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
+	touch $@
+
+# SIMULATION
+# The kit has behavioural models of its RVT cells only, so a netlist is simulated from a copy in which every
+# cell is its RVT twin, which has the same function. The models are read where the kit keeps them.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+SIM_OPTIONS := --timescale 1ns/1ps -nospecify
+# rvt_copy(netlist, copy)
+define rvt_copy
+	sed -E 's/(_ASAP7_75t_)S?L\b/\1R/g' $(1) > $(2)
+endef
+
+# SCAN SHIFT SIMULATION
+# A pattern through all 16 chains of a stitched netlist, with the chain lengths from the stitching record and
+# their polarity from the netlist. SCAN_NETLIST may name another netlist of the same stitching.
+SCAN_NETLIST ?= $(SCAN_SIM_DIR)/$(SCAN_STAGE)/$(TOP).v
+
+$(SCAN_SIM_DIR)/$(SCAN_STAGE)/$(TOP).v: $(BUILD_DIR)/$(SCAN_STAGE)/$(TOP).odb $(NETLIST_INPUTS)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST_STAGE=$(SCAN_STAGE) NETLIST_OUT=$@ \
+	$(PNR) -exit -threads $(THREADS) scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log
+	@test -s $@
+
+$(SCAN_SIM_DIR)/passed: $(SCAN_NETLIST) $(BUILD_DIR)/scan_stitch/chains.tsv scripts/scan_shift_sim.py tests/scan_shift_tb.sv FORCE
+	rm -f $@
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(BUILD_DIR)/scan_stitch/chains.tsv \
+	  --models $(CELL_MODELS) --out $(SCAN_SIM_DIR)/chains.svh
+	$(call rvt_copy,$(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist_rvt.v)
+	$(SIM) sim $(SIM_OPTIONS) --top scan_shift_tb +incdir+$(SCAN_SIM_DIR) $(addprefix -v ,$(CELL_MODEL_FILES)) \
+	  tb/fakeram_256x128.sv $(SCAN_SIM_DIR)/netlist_rvt.v tests/scan_shift_tb.sv 2>&1 | tee $(SCAN_SIM_DIR)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(SCAN_SIM_DIR)/scan_shift.log
+	touch $@
+
+# FOUR-STATE RESET CHECK
+# The RTL and the synthesized netlist, each with the SRAM model. XCHECK_RTL may name a copy of the RTL files.
+XCHECK_RTL ?= $(RTL_FILES)
+
+$(XCHECK_DIR)/passed: $(XCHECK_RTL) $(SYNTH_NETLIST) tb/fakeram_256x128.sv tests/reset_xcheck_tb.sv FORCE
+	rm -f $@
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM) sim $(SIM_OPTIONS) --top reset_xcheck_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/fakeram_256x128.sv $(XCHECK_RTL) tests/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/rtl.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log
+	$(call rvt_copy,$(SYNTH_NETLIST),$(XCHECK_DIR)/netlist_rvt.v)
+	$(SIM) sim $(SIM_OPTIONS) --top reset_xcheck_tb $(addprefix -v ,$(CELL_MODEL_FILES)) \
+	  tb/fakeram_256x128.sv $(XCHECK_DIR)/netlist_rvt.v tests/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/netlist.log
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
 	touch $@
