@@ -14,11 +14,19 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAYOUT_STAGES := floorplan pdn scan_swap bitslice global_place scan_stitch detail_place
 
+PLACED_STAGE := scan_stitch
+PLACED_EQUIV_DIR := $(BUILD_DIR)/equiv_placed
+SCAN_STAGE ?= scan_stitch
+SCAN_SIM_DIR := build/scan_sim
+XCHECK_DIR := build/xcheck
+CI_DIR := build/ci
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth equiv place $(LAYOUT_STAGES) bench bench-lanes2 clean FORCE
+.PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) bench bench-lanes2 scan-sim xcheck clean FORCE
+.PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 # STAMPS
 # A stamp holds the hash of a stage's inputs and options, and is rewritten only when that hash changes,
@@ -37,6 +45,8 @@ $(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) tools/synth.tcl $(SDC) /opt
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_OPTIONS))
 
 equiv: $(SYNTH_DIR)/equiv/equivalent
+
+equiv-placed: $(PLACED_EQUIV_DIR)/equivalent
 
 # LAYOUT
 # Each stage reads the database of the one before it (the floorplan reads the netlist) and writes its own.
@@ -69,6 +79,55 @@ bench:
 
 bench-lanes2:
 	bash scripts/bench_lanes2.sh
+
+# SCAN SHIFT AND RESET CHECKS
+# The simulator's rules for both are in tools/tools.mk.
+scan-sim: $(SCAN_SIM_DIR)/passed
+
+$(BUILD_DIR)/scan_stitch/chains.tsv: $(BUILD_DIR)/scan_stitch/$(TOP).odb ;
+
+xcheck: $(XCHECK_DIR)/passed
+
+# CONTINUOUS INTEGRATION
+# Every part fails the run on its first failure, and build/ci/times.txt keeps how long each took.
+# Mutants join the function checks once the bench passes, and coverage at RTL freeze.
+CI_FUNCTION_CHECKS := lock,design,bench
+
+# timed(part, command)
+define timed
+	@mkdir -p $(CI_DIR)
+	@echo '$(2)'
+	@start=$$(date +%s); status=0; $(2) || status=$$?; \
+	echo "$(1): $$(test $$status = 0 && echo passed || echo failed) in $$(( $$(date +%s) - start )) s" \
+	  | tee -a $(CI_DIR)/times.txt; \
+	exit $$status
+endef
+
+ci: ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
+	@cat $(CI_DIR)/times.txt
+
+ci-start:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/times.txt
+
+ci-function: ci-start
+	$(call timed,function,signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function -j $(THREADS))
+
+ci-flow: ci-start
+	$(call timed,flow,$(MAKE) --no-print-directory $(PLACED_STAGE))
+
+ci-equiv: ci-flow
+	$(call timed,equivalence,$(MAKE) --no-print-directory equiv-placed)
+
+# Its best verdict is SIGNOFF PARTIAL, and a last line without a verdict is a failure too.
+ci-early: ci-flow
+	$(call timed,early,signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/$(PLACED_STAGE)/$(TOP).def \
+	  --out $(CI_DIR)/signoff_early -j $(THREADS) 2>&1 | tee $(CI_DIR)/signoff_early.log \
+	  && tail -n 1 $(CI_DIR)/signoff_early.log | grep -q "^SIGNOFF PARTIAL")
+
+ci-floorplan: ci-flow
+	$(call timed,floorplan check,BUILD_DIR=$(BUILD_DIR) PLACED_STAGE=$(PLACED_STAGE) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(CI_DIR)/check_floorplan.log)
 
 clean:
 	rm -rf $(BUILD_DIR)
