@@ -1,0 +1,1203 @@
+// Self-checking top-level testbench of Hawthorn-NSE against the reference model.
+module hawthorn_nse_tb;
+
+  import nse_ref_model_pkg::*;
+  import nse_tb_pkg::*;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [127:0] s_axis_tdata = '0;
+  logic         s_axis_tuser = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tuser;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready = 1'b0;
+  logic [287:0] sample_bus_in = '0;
+  logic [287:0] sample_bus_out;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  hawthorn_nse dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tready  (m_axis_tready),
+    .sample_bus_in  (sample_bus_in),
+    .sample_bus_out (sample_bus_out),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // SETTINGS
+  string  test_name = "";
+  int     seed = 1;
+  int     lanes = 4;            // the lane count of the build under test, given by +lanes
+  int     tone_budget = 384;
+  longint channel_budget = 106044;
+  longint cycle_limit = 20000;     // watchdog, set again by each test
+  real    period_ns = 0.943;
+
+  // CLOCK
+  initial begin
+    real high_ns;
+    real low_ns;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = real'(longint'(period_ns * 500.0)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // BENCH STATE
+  nse_ref_model model = new();
+  nse_random    stimulus = new(64'd1);
+  nse_random    bus_random = new(64'd2);
+  nse_random    ready_random = new(64'd3);
+  beat_t        ingest_queue [$];
+
+  longint edge_count = 0;
+  longint edge_a = -1;
+  longint edge_b = -1;
+  bit     reset_low = 1'b0;
+  bit     reset_active = 1'b0;      // from edge A to edge B+3, no new beat is offered
+  bit     hold_new_packets = 1'b0;  // set before a reset, so that no packet start is left waiting on the port
+  bit     armed = 1'b0;             // the first reset has acted
+  bit     noop_owed = 1'b0;
+  bit     beat_taken = 1'b0;
+  bit     presenting = 1'b0;
+  int     in_packet_beats = 0;
+  int     resets_seen = 0;
+  int     taken_after_reset = 0;   // resets whose first beat was taken at edge B+4
+
+  int     out_beat = 0;
+  int     tones_out = 0;
+  int     geometry_checked = 0;
+  real    geometry_worst = 0.0;     // largest leak over its bound
+  int     headers_seen = 0;
+  longint last_header_edge = -1;
+  int     threshold_equal = 0;       // vectors whose energy equals the threshold
+  int     threshold_one_below = 0;   // vectors one below it
+
+  bit     measuring = 1'b0;
+  longint first_feedback_edge = -1;
+  longint tone_done_edges [$];
+
+  logic [287:0] bus_previous = '0;
+  logic [287:0] bus_before = '0;
+  bit           previous_valid = 1'b0;
+  bit           previous_ready = 1'b0;
+  logic [129:0] previous_beat = '0;
+
+  // Output ready modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_LOW = 3;
+  int ready_mode = READY_LOW;
+  int ready_percent = 100;
+  int burst_left = 0;
+  bit burst_level = 1'b1;
+
+  // RESULT
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s (test %s, edge %0d, %0d tones out)", message, test_name, edge_count, tones_out);
+    $finish;
+  endfunction
+
+  // DRIVERS
+  // Inputs change on the falling edge, so the block and the monitor both see them settled at the rising edge.
+  always @(negedge clk) begin
+    sample_bus_in = 288'({bus_random.next(), bus_random.next(), bus_random.next(), bus_random.next(),
+                          bus_random.next()});
+
+    case (ready_mode)
+      READY_HIGH:
+        m_axis_tready = 1'b1;
+      READY_RANDOM:
+        m_axis_tready = ready_random.chance(ready_percent);
+      READY_BURSTS: begin
+        if (burst_left == 0) begin
+          burst_level = !burst_level;
+          burst_left = burst_level ? ready_random.range(1, 400) : ready_random.range(1, 3000);
+        end
+        burst_left--;
+        m_axis_tready = burst_level && ready_random.chance(ready_percent);
+      end
+      default:
+        m_axis_tready = 1'b0;
+    endcase
+
+    if (beat_taken) begin
+      presenting = 1'b0;
+      beat_taken = 1'b0;
+    end
+    if (!presenting && ingest_queue.size() != 0 && !reset_active
+        && !(hold_new_packets && in_packet_beats == 0)) begin
+      if (ingest_queue[0].delay > 0)
+        ingest_queue[0].delay--;
+      else
+        presenting = 1'b1;
+    end
+    s_axis_tvalid = presenting;
+    if (presenting) begin
+      s_axis_tdata = ingest_queue[0].data;
+      s_axis_tuser = ingest_queue[0].user;
+      s_axis_tlast = ingest_queue[0].last;
+    end else begin
+      s_axis_tdata = {bus_random.next(), bus_random.next()};
+      s_axis_tuser = bus_random.chance(50);
+      s_axis_tlast = bus_random.chance(50);
+    end
+  end
+
+  // MONITOR
+  always @(posedge clk) begin
+    bit s_fire;
+    bit m_fire;
+    bit in_window;
+
+    edge_count++;
+    if (edge_count > cycle_limit)
+      fail("watchdog: the run took too many cycles");
+
+    // Reset edges
+    if (!rst_n && !reset_low) begin
+      reset_low = 1'b1;
+      reset_active = 1'b1;
+      edge_a = edge_count;
+      edge_b = -1;
+    end
+    if (rst_n && reset_low) begin
+      reset_low = 1'b0;
+      edge_b = edge_count;
+    end
+    in_window = edge_a >= 0 && edge_count >= edge_a + 4 && (edge_b < 0 || edge_count <= edge_b + 3);
+
+    // Pass-through, two edges behind
+    if (edge_count >= 3 && sample_bus_out !== bus_before)
+      fail($sformatf("sample_bus_out is %h, expected %h", sample_bus_out, bus_before));
+    bus_before = bus_previous;
+    bus_previous = sample_bus_in;
+
+    // Ports held while the logic is in reset
+    if (in_window && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready is %b in reset, edge A %0d", s_axis_tready, edge_a));
+    if (in_window && m_axis_tvalid !== 1'b0)
+      fail($sformatf("m_axis_tvalid is %b in reset, edge A %0d", m_axis_tvalid, edge_a));
+
+    // Stream rules on m_axis
+    if (armed && !in_window && !(edge_a >= 0 && edge_count == edge_b + 4)) begin
+      if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid is unknown");
+      if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
+        fail("s_axis_tready is unknown");
+      if (previous_valid && !previous_ready) begin
+        if (!m_axis_tvalid)
+          fail("m_axis_tvalid fell before its beat was taken");
+        if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== previous_beat)
+          fail("m_axis beat changed before it was taken");
+      end
+    end
+    previous_valid = m_axis_tvalid === 1'b1;
+    previous_ready = m_axis_tready;
+    previous_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+    s_fire = armed && s_axis_tvalid && s_axis_tready === 1'b1;
+    m_fire = armed && m_axis_tvalid === 1'b1 && m_axis_tready;
+
+    // A beat is offered in the first cycle after reset ends
+    if (edge_b >= 0 && edge_count == edge_b + 4) begin
+      if (!s_axis_tvalid)
+        fail("the bench offered no beat in the first cycle after reset");
+      if (s_fire)
+        taken_after_reset++;
+    end
+
+    // Ingest transfers
+    if (s_fire) begin
+      if (in_packet_beats == 0) begin
+        if (noop_owed) begin
+          if (!(s_axis_tuser && s_axis_tdata[63]))
+            fail("the bench sent a real packet before the no-op configuration packet");
+          noop_owed = 1'b0;
+        end
+        if (!s_axis_tuser) begin
+          last_header_edge = edge_count;
+          headers_seen++;
+          if (measuring && first_feedback_edge < 0)
+            first_feedback_edge = edge_count;
+        end
+      end
+      model.accept_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
+      in_packet_beats = s_axis_tlast ? 0 : in_packet_beats + 1;
+      void'(ingest_queue.pop_front());
+      beat_taken = 1'b1;
+    end
+
+    // Output transfers
+    if (m_fire)
+      check_output_beat();
+
+    // The logic takes reset at edge A+3: what was sent before is gone, and the ingest discards up to the first TLAST.
+    if (edge_a >= 0 && edge_count == edge_a + 3)
+      reset_bookkeeping();
+    if (reset_active && edge_b >= 0 && edge_count >= edge_b + 3) begin
+      reset_active = 1'b0;
+      hold_new_packets = 1'b0;
+    end
+  end
+
+  function automatic void reset_bookkeeping();
+    beat_t noop;
+    int position = 0;
+
+    model.reset();
+    out_beat = 0;
+    armed = 1'b1;
+    resets_seen++;
+    noop = '{data: config_word(stimulus, '0, '0, 1'b1, 1'b1), user: 1'b1, last: 1'b1, delay: 0};
+    if (in_packet_beats != 0) begin
+      while (position < ingest_queue.size() && !ingest_queue[position].last)
+        position++;
+      position++;
+    end
+    ingest_queue.insert(position, noop);
+    ingest_queue[0].delay = 0;
+    noop_owed = 1'b1;
+  endfunction
+
+  // OUTPUT CHECK
+  task automatic check_output_beat();
+    nse_tone tone;
+    logic [127:0] data;
+    bit user;
+    bit last;
+
+    if (model.expected.size() == 0)
+      fail($sformatf("output beat with no tone outstanding: tuser %b tlast %b data %h",
+                     m_axis_tuser, m_axis_tlast, m_axis_tdata));
+    tone = model.expected[0];
+    data = tone.beat_data(out_beat);
+    user = tone.beat_user(out_beat);
+    last = tone.beat_last(out_beat);
+    if (m_axis_tdata !== data || m_axis_tuser !== user || m_axis_tlast !== last) begin
+      $display("MISMATCH tone %0d (number %0d) beat %0d", tones_out, tone.number, out_beat);
+      $display("  expected tuser %b tlast %b data %h", user, last, data);
+      $display("  seen     tuser %b tlast %b data %h", m_axis_tuser, m_axis_tlast, m_axis_tdata);
+      fail("output differs from the model");
+    end
+    out_beat++;
+    if (out_beat == 9) begin
+      out_beat = 0;
+      tones_out++;
+      if (measuring)
+        tone_done_edges.push_back(edge_count);
+      check_geometry(tone);
+      count_thresholds(tone);
+      void'(model.expected.pop_front());
+    end
+  endtask
+
+  // On a tone of unit-norm columns, every output must be orthogonal to each kept foreign direction within rounding
+  task automatic check_geometry(nse_tone tone);
+    real leak;
+    real bound;
+    real energy;
+
+    if (tone.saturated)
+      return;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slot < 4 ? !tone.foreign_mask[slot] : !tone.own_mask[slot - 4])
+        continue;
+      energy = nse_check::energy_value(slot < 4 ? tone.foreign[slot] : tone.own[slot - 4]);
+      if (energy < 0.99 || energy > 1.0)
+        return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!tone.own_kept[k] || tone.w[k] == '0)
+        continue;
+      for (int i = 0; i < 4; i++) begin
+        if (!tone.foreign_kept[i])
+          continue;
+        leak = nse_check::correlation(tone.q[i], tone.w[k]);
+        bound = nse_check::geometry_bound(tone, k);
+        if (leak / bound > geometry_worst)
+          geometry_worst = leak / bound;
+        if (leak > bound)
+          fail($sformatf("tone %0d: w%0d correlates %e with q%0d, above the bound %e",
+                         tone.number, k, leak, i, bound));
+      end
+      geometry_checked++;
+    end
+  endtask
+
+  function automatic void count_thresholds(nse_tone tone);
+    longint threshold = longint'({24'd0, tone.settings.threshold});
+    longint energy;
+
+    for (int slot = 0; slot < 8; slot++) begin
+      energy = slot < 4 ? tone.foreign_energy[slot] : tone.own_energy[slot - 4];
+      if (threshold != 0 && energy == threshold)
+        threshold_equal++;
+      if (energy + 1 == threshold)
+        threshold_one_below++;
+    end
+  endfunction
+
+  // STIMULUS
+  function automatic void push_packet(packet_t packet);
+    foreach (packet[index])
+      ingest_queue.push_back(packet[index]);
+  endfunction
+
+  function automatic packet_t config_packet(logic [39:0] threshold, logic [3:0][15:0] amplitude, bit noop,
+                                            int extra_beats, int delay);
+    packet_t packet;
+    packet.push_back('{data: config_word(stimulus, threshold, amplitude, noop, 1'b1), user: 1'b1,
+                       last: extra_beats == 0, delay: delay});
+    for (int index = 1; index <= extra_beats; index++)
+      packet.push_back('{data: stimulus.word(), user: stimulus.chance(50), last: index == extra_beats, delay: 0});
+    return packet;
+  endfunction
+
+  // A length change of -n ends the packet n beats early, and +n adds n beats of noise
+  function automatic packet_t tone_packet(nse_tone tone, int length_change, int gap_percent);
+    packet_t packet;
+    logic [127:0] words [$];
+    int length;
+
+    words.push_back(header_word(stimulus, tone.number, tone.foreign_mask, tone.own_mask, tone.end_of_sounding,
+                                1'b1));
+    for (int i = 0; i < 4; i++) begin
+      if (tone.foreign_mask[i]) begin
+        words.push_back(tone.foreign[i][127:0]);
+        words.push_back(tone.foreign[i][255:128]);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (tone.own_mask[k]) begin
+        words.push_back(tone.own[k][127:0]);
+        words.push_back(tone.own[k][255:128]);
+      end
+    end
+    length = words.size() + length_change;
+    if (length < 1)
+      length = 1;
+    while (words.size() < length)
+      words.push_back(stimulus.word());
+    for (int index = 0; index < length; index++) begin
+      packet.push_back('{data: words[index], user: index == 0 ? 1'b0 : stimulus.chance(20), last: index == length - 1,
+                         delay: stimulus.chance(gap_percent) ? stimulus.range(1, 6) : 0});
+    end
+    return packet;
+  endfunction
+
+  // Vector kinds
+  localparam int VECTOR_UNIT = 0;
+  localparam int VECTOR_SCALED = 1;
+  localparam int VECTOR_TINY = 2;
+  localparam int VECTOR_ZERO = 3;
+  localparam int VECTOR_HOT = 4;
+  localparam int VECTOR_RAW = 5;
+  localparam int VECTOR_DEPENDENT = 6;
+  localparam int VECTOR_EXTREME = 7;
+
+  function automatic vector_t make_vector(int kind, vector_t base [4], int base_count);
+    vector_t value;
+
+    case (kind)
+      VECTOR_SCALED:
+        return stimulus.vector(0.05 + 0.95 * stimulus.uniform());
+      VECTOR_TINY:
+        return stimulus.vector(0.001 + 0.03 * stimulus.uniform());
+      VECTOR_ZERO:
+        return '0;
+      VECTOR_HOT:
+        return stimulus.vector(1.0 + 0.6 * stimulus.uniform());
+      VECTOR_RAW:
+        return {stimulus.word(), stimulus.word()};
+      VECTOR_DEPENDENT: begin
+        if (base_count == 0)
+          return stimulus.unit_vector();
+        return stimulus.mix_vector(base, base_count, 0.9, stimulus.chance(50) ? 0.0 : 0.01 * stimulus.uniform());
+      end
+      VECTOR_EXTREME: begin
+        value = '0;
+        for (int index = 0; index < 16; index++) begin
+          if (stimulus.chance(25))
+            value[16*index +: 16] = stimulus.chance(50) ? 16'h7fff : 16'h8000;
+        end
+        return value;
+      end
+      default:
+        return stimulus.unit_vector();
+    endcase
+  endfunction
+
+  // Parts taken greedily as the largest square left, which reaches zero within the 16 parts
+  function automatic vector_t vector_with_energy(longint energy);
+    vector_t value = '0;
+    longint rest = energy;
+    longint part;
+
+    for (int index = 0; index < 16; index++) begin
+      part = root_below(rest, 32767);
+      value[16*index +: 16] = 16'(stimulus.chance(50) ? -part : part);
+      rest = rest - part * part;
+    end
+    if (rest != 0)
+      fail($sformatf("no vector has the energy %0d", energy));
+    return value;
+  endfunction
+
+  function automatic longint root_below(longint value, longint limit);
+    longint root = longint'($sqrt(real'(value)));
+    while (root * root > value)
+      root--;
+    while ((root + 1) * (root + 1) <= value)
+      root++;
+    return root < limit ? root : limit;
+  endfunction
+
+  function automatic int mixed_kind();
+    int roll = stimulus.below(100);
+    if (roll < 45) return VECTOR_UNIT;
+    if (roll < 58) return VECTOR_SCALED;
+    if (roll < 63) return VECTOR_TINY;
+    if (roll < 68) return VECTOR_ZERO;
+    if (roll < 73) return VECTOR_HOT;
+    if (roll < 76) return VECTOR_RAW;
+    if (roll < 96) return VECTOR_DEPENDENT;
+    return VECTOR_EXTREME;
+  endfunction
+
+  function automatic logic [3:0] random_mask();
+    return stimulus.chance(40) ? 4'hf : 4'(stimulus.below(16));
+  endfunction
+
+  // Unit-norm vectors, or with mixed set a random kind for each vector
+  function automatic nse_tone make_tone(int number, logic [3:0] foreign_mask, logic [3:0] own_mask,
+                                        bit end_of_sounding, bit mixed);
+    nse_tone tone = new();
+    vector_t base [4];
+
+    tone.number = number[11:0];
+    tone.foreign_mask = foreign_mask;
+    tone.own_mask = own_mask;
+    tone.end_of_sounding = end_of_sounding;
+    for (int i = 0; i < 4; i++) begin
+      tone.foreign[i] = make_vector(mixed ? mixed_kind() : VECTOR_UNIT, base, i);
+      base[i] = tone.foreign[i];
+    end
+
+    // A dependent own vector mixes either the foreign set or the own vectors before it
+    for (int k = 0; k < 4; k++) begin
+      if (k > 0 && stimulus.chance(50))
+        tone.own[k] = make_vector(mixed ? mixed_kind() : VECTOR_UNIT, tone.own, k);
+      else
+        tone.own[k] = make_vector(mixed ? mixed_kind() : VECTOR_UNIT, tone.foreign, 4);
+    end
+    return tone;
+  endfunction
+
+  function automatic logic [3:0][15:0] random_amplitudes();
+    logic [3:0][15:0] amplitude;
+    for (int k = 0; k < 4; k++) begin
+      case (stimulus.below(8))
+        0: amplitude[k] = 16'h0000;
+        1: amplitude[k] = 16'hffff;
+        2, 3: amplitude[k] = 16'h8000;
+        default: amplitude[k] = 16'(stimulus.range(16'h1000, 16'hffff));
+      endcase
+    end
+    return amplitude;
+  endfunction
+
+  // A threshold that lands exactly on, or one above, the drop-test energy of one vector of the tone. The
+  // threshold can drop an earlier vector and so move the energy, so the choice is tried under it.
+  function automatic logic [39:0] threshold_on(nse_tone tone, bit one_above);
+    nse_tone trial = new();
+    longint energy;
+    longint threshold = 0;
+    int slot;
+
+    for (int i = 0; i < 4; i++) begin
+      trial.foreign[i] = tone.foreign_mask[i] ? tone.foreign[i] : '0;
+      trial.own[i] = tone.own_mask[i] ? tone.own[i] : '0;
+    end
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      slot = stimulus.below(8);
+      trial.settings.threshold = '0;
+      trial.evaluate();
+      energy = slot < 4 ? trial.foreign_energy[slot] : trial.own_energy[slot - 4];
+      if (energy == 0)
+        continue;
+      threshold = energy + (one_above ? 1 : 0);
+      trial.settings.threshold = 40'(threshold);
+      trial.evaluate();
+      if ((slot < 4 ? trial.foreign_energy[slot] : trial.own_energy[slot - 4]) == energy)
+        break;
+    end
+    return 40'(threshold);
+  endfunction
+
+  bit threshold_above = 1'b0;   // alternates, so that both cases come up
+
+  function automatic logic [39:0] random_threshold(nse_tone next_tone);
+    case (stimulus.below(8))
+      0, 1: return '0;
+      2: return 40'(longint'(stimulus.next() >> stimulus.range(34, 62)));
+      3: return 40'd1 <<< stimulus.range(18, 29);
+      default: begin
+        threshold_above = !threshold_above;
+        return threshold_on(next_tone, threshold_above);
+      end
+    endcase
+  endfunction
+
+  // WAITS
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_drained(int limit, string what);
+    longint start = edge_count;
+    while (ingest_queue.size() != 0 || in_packet_beats != 0 || model.busy() || out_beat != 0) begin
+      @(negedge clk);
+      if (edge_count - start > limit)
+        fail($sformatf("%s: not drained after %0d cycles (%0d beats queued, %0d tones outstanding)",
+                       what, limit, ingest_queue.size(), model.expected.size()));
+    end
+  endtask
+
+  task automatic apply_reset(int low_cycles);
+    longint start = edge_count;
+
+    hold_new_packets = 1'b1;
+    while (s_axis_tvalid && in_packet_beats == 0) begin
+      @(negedge clk);
+      if (edge_count - start > 20000)
+        fail("a packet start stayed on the port before a reset");
+    end
+    rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    rst_n = 1'b1;
+    while (reset_active || reset_low)
+      @(negedge clk);
+  endtask
+
+  // Cycles allowed for a number of tones to pass through.
+  function automatic int loaded_budget(int tones);
+    return tones * tone_budget + 2000;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    logic [3:0][15:0] amplitude;
+    nse_tone tone;
+    longint tone_cycles = 0;
+    longint channel_cycles;
+
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < 4; k++)
+      amplitude[k] = 16'(stimulus.range(16'h4000, 16'h8000));
+    push_packet(config_packet(40'd1 << 20, amplitude, 1'b0, 0, 0));
+    wait_drained(1000, "configuration");
+
+    measuring = 1'b1;
+    for (int number = 0; number < 250; number++) begin
+      tone = make_tone(number, 4'hf, 4'hf, number == 249, 1'b0);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    wait_drained(loaded_budget(250) + 10000, "workload");
+
+    if (tone_done_edges.size() != 250)
+      fail($sformatf("%0d tones measured, not 250", tone_done_edges.size()));
+    for (int index = 1; index < 250; index++) begin
+      if (tone_done_edges[index] - tone_done_edges[index - 1] > tone_cycles)
+        tone_cycles = tone_done_edges[index] - tone_done_edges[index - 1];
+    end
+    channel_cycles = tone_done_edges[249] - first_feedback_edge;
+    $display("FIGURE tone_cycles %0d", tone_cycles);
+    $display("FIGURE channel_cycles %0d", channel_cycles);
+    if (tone_cycles > tone_budget)
+      fail($sformatf("tone_cycles %0d is above %0d", tone_cycles, tone_budget));
+    if (lanes == 4 && channel_cycles > channel_budget)
+      fail($sformatf("channel_cycles %0d is above %0d", channel_cycles, channel_budget));
+  endtask
+
+  // Random soundings with configuration packets between and inside them.
+  task automatic test_random(int tones_wanted, int gap_percent);
+    nse_tone tone;
+    int number = 0;
+    int length;
+
+    ready_mode = READY_BURSTS;
+    ready_percent = 85;
+    while (number < tones_wanted) begin
+      length = stimulus.chance(30) ? stimulus.range(1, 4) : stimulus.range(5, 40);
+      for (int index = 0; index < length; index++) begin
+        tone = make_tone(number, random_mask(), random_mask(), index == length - 1, 1'b1);
+        if (stimulus.chance(index == 0 ? 70 : 10))
+          push_packet(config_packet(random_threshold(tone), random_amplitudes(), stimulus.chance(15),
+                                    stimulus.chance(10) ? stimulus.range(1, 3) : 0, 0));
+        push_packet(tone_packet(tone, 0, gap_percent));
+        number++;
+      end
+      if (stimulus.chance(30))
+        wait_drained(loaded_budget(length + 64), "random sounding");
+    end
+    wait_drained(loaded_budget(tones_wanted), "random");
+    if (threshold_equal == 0 || threshold_one_below == 0)
+      fail("no energy landed on the threshold, or none one below it");
+  endtask
+
+  // Output held low until the solver stalls behind a full output buffer: a running solver frees a feedback bank
+  // within 32 tone times, so an ingest that takes no tone for longer shows the stall.
+  task automatic test_backpressure();
+    nse_tone tone;
+    int accepted = 0;
+    longint since = 0;
+    longint start;
+
+    for (int number = 0; number < 140; number++) begin
+      tone = make_tone(number, 4'hf, 4'hf, number == 139, 1'b0);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    ready_mode = READY_LOW;
+    start = edge_count;
+    while (edge_count - since < 32 * tone_budget + 1000) begin
+      @(negedge clk);
+      if (model.tones_received != accepted) begin
+        accepted = model.tones_received;
+        since = edge_count;
+      end
+      if (edge_count - start > loaded_budget(140))
+        fail("the solver never stalled behind a full output buffer");
+    end
+    if (accepted < 64 + 32)
+      fail($sformatf("the ingest stalled after only %0d tones", accepted));
+    $display("INFO solver stalled, ingest stopped after %0d tones", accepted);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_cycles(4000);
+    ready_mode = READY_BURSTS;
+    ready_percent = 80;
+    wait_cycles(6000);
+    ready_mode = READY_LOW;
+    wait_cycles(3000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    wait_drained(loaded_budget(140) + 20000, "back-pressure");
+  endtask
+
+  // Configuration before a sounding, in mid-bank, at a bank boundary, in a row, and the no-op bit.
+  task automatic test_config();
+    nse_tone tone;
+    int number = 0;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+
+    // Before a sounding that crosses a bank boundary, with a change at the boundary
+    push_packet(config_packet(40'd1 << 26, random_amplitudes(), 1'b0, 0, 0));
+    for (int index = 0; index < 40; index++) begin
+      if (index == 32)
+        push_packet(config_packet(40'd1 << 28, random_amplitudes(), 1'b0, 0, 0));
+      tone = make_tone(number++, random_mask(), random_mask(), index == 39, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+
+    // In mid-bank: a change, a change after one tone, a no-op, a long packet and three in a row
+    for (int index = 0; index < 24; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), index == 23, 1'b1);
+      case (index)
+        5: push_packet(config_packet(threshold_on(tone, 1'b0), random_amplitudes(), 1'b0, 0, 0));
+        6: push_packet(config_packet(threshold_on(tone, 1'b1), random_amplitudes(), 1'b0, 0, 0));
+        9: push_packet(config_packet(40'hff_ffff_ffff, random_amplitudes(), 1'b1, 0, 0));
+        12: push_packet(config_packet(40'hff_ffff_ffff, random_amplitudes(), 1'b0, 0, 0));
+        13: push_packet(config_packet('0, random_amplitudes(), 1'b0, 2, 0));
+        17: begin
+          push_packet(config_packet(40'd1 << 20, random_amplitudes(), 1'b0, 0, 0));
+          push_packet(config_packet(40'd1 << 24, random_amplitudes(), 1'b1, 1, 0));
+          push_packet(config_packet(40'd1 << 29, random_amplitudes(), 1'b0, 0, 0));
+        end
+        default: ;
+      endcase
+      push_packet(tone_packet(tone, 0, 5));
+    end
+
+    // After the bank has closed on 32 tones, and after the end of a sounding
+    for (int index = 0; index < 33; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), index == 32, 1'b1);
+      if (index == 32)
+        push_packet(config_packet(threshold_on(tone, 1'b1), random_amplitudes(), 1'b0, 0, 0));
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    push_packet(config_packet(40'd1 << 27, random_amplitudes(), 1'b0, 0, 0));
+    push_packet(config_packet('0, random_amplitudes(), 1'b1, 0, 0));
+    for (int index = 0; index < 6; index++) begin
+      tone = make_tone(number++, 4'hf, 4'hf, index == 5, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    wait_drained(loaded_budget(number), "configuration");
+  endtask
+
+  // Soundings of 1, 31, 32 and 33 tones, each drained before the next, then back to back.
+  task automatic test_soundings();
+    int lengths [7] = '{1, 31, 32, 33, 1, 33, 1};
+    nse_tone tone;
+    int number = 0;
+
+    ready_mode = READY_HIGH;
+    foreach (lengths[sounding]) begin
+      for (int index = 0; index < lengths[sounding]; index++) begin
+        tone = make_tone(number++, random_mask(), random_mask(), index == lengths[sounding] - 1, 1'b0);
+        push_packet(tone_packet(tone, 0, 0));
+      end
+      if (sounding < 4)
+        wait_drained(loaded_budget(lengths[sounding] + 1), $sformatf("%0d-tone sounding", lengths[sounding]));
+    end
+    wait_drained(loaded_budget(40), "soundings back to back");
+  endtask
+
+  // Short and long feedback packets and long configuration packets.
+  task automatic test_malformed();
+    nse_tone tone;
+    int number = 0;
+    int change;
+    int length;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    for (int sounding = 0; sounding < 4; sounding++) begin
+      length = stimulus.range(8, 16);
+      for (int index = 0; index < length; index++) begin
+        tone = make_tone(number++, random_mask(), random_mask(), index == length - 1, 1'b1);
+        case (stimulus.below(5))
+          0: change = -stimulus.range(1, 16);
+          1: change = stimulus.range(1, 5);
+          default: change = 0;
+        endcase
+        if (stimulus.chance(20))
+          push_packet(config_packet(random_threshold(tone), random_amplitudes(), stimulus.chance(30),
+                                    stimulus.range(1, 4), 0));
+        push_packet(tone_packet(tone, change, 10));
+      end
+    end
+
+    // A header alone for a full tone, a long empty tone and a header alone with no vectors
+    tone = make_tone(number++, 4'hf, 4'hf, 1'b0, 1'b0);
+    push_packet(tone_packet(tone, -16, 0));
+    tone = make_tone(number++, 4'h0, 4'h0, 1'b0, 1'b0);
+    push_packet(tone_packet(tone, 3, 0));
+    tone = make_tone(number++, 4'h0, 4'h0, 1'b1, 1'b0);
+    push_packet(tone_packet(tone, 0, 0));
+    wait_drained(loaded_budget(number), "malformed packets");
+  endtask
+
+  // Reset in mid-packet on the ingest, mid-tone in the solver and mid-packet on the output.
+  task automatic test_reset();
+    nse_tone tone;
+    int number = 0;
+    longint start;
+
+    ready_mode = READY_HIGH;
+
+    // Mid-packet on the ingest, after a configuration that the reset must undo
+    push_packet(config_packet(40'd1 << 29, random_amplitudes(), 1'b0, 0, 0));
+    for (int index = 0; index < 3; index++) begin
+      tone = make_tone(number++, 4'hf, 4'hf, index == 2, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    start = edge_count;
+    while (!(model.tones_received == 2 && in_packet_beats == 3)) begin
+      @(negedge clk);
+      if (edge_count - start > 5000)
+        fail("the third tone's packet never started");
+    end
+    apply_reset(4);
+    if (in_packet_beats == 0)
+      fail("the reset did not cut the packet on the ingest");
+    for (int index = 0; index < 3; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), index == 2, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    wait_drained(loaded_budget(6), "after a reset on the ingest");
+
+    // Mid-tone in the solver, with tones waiting in both banks
+    for (int index = 0; index < 40; index++) begin
+      tone = make_tone(number++, 4'hf, 4'hf, index == 39, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    start = edge_count;
+    while (tones_out < 4) begin
+      @(negedge clk);
+      if (edge_count - start > loaded_budget(40))
+        fail("no output before the reset in the solver");
+    end
+    wait_cycles(tone_budget / 2);
+    apply_reset(7);
+    for (int index = 0; index < 2; index++) begin
+      tone = make_tone(number++, 4'hf, 4'hf, index == 1, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    wait_drained(loaded_budget(4), "after a reset in the solver");
+
+    // Mid-packet on the output, with solved tones waiting behind it
+    for (int index = 0; index < 5; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), index == 4, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    ready_mode = READY_LOW;
+    wait_cycles(loaded_budget(5));
+    ready_mode = READY_HIGH;
+    start = edge_count;
+    while (out_beat != 4) begin
+      @(negedge clk);
+      if (edge_count - start > 1000)
+        fail("no output packet started before the reset on the output");
+    end
+    ready_mode = READY_LOW;
+    wait_cycles(3);
+    if (out_beat == 0)
+      fail("the output packet ended before the reset");
+    apply_reset(20);
+    ready_mode = READY_HIGH;
+    for (int index = 0; index < 3; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), index == 2, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    wait_drained(loaded_budget(6), "after a reset on the output");
+
+    // Idle, with the minimum low time
+    apply_reset(4);
+    tone = make_tone(number++, 4'hf, 4'hf, 1'b1, 1'b0);
+    push_packet(tone_packet(tone, 0, 0));
+    wait_drained(loaded_budget(2), "after an idle reset");
+    if (resets_seen != 5)
+      fail($sformatf("%0d resets seen, not 5", resets_seen));
+  endtask
+
+  // Sparse tones back to back at the full input rate, then in short soundings under back-pressure.
+  task automatic test_sparse();
+    nse_tone tone;
+    int number = 0;
+    logic [3:0] foreign_mask;
+    logic [3:0] own_mask;
+    bit end_of_sounding;
+
+    ready_mode = READY_HIGH;
+    for (int index = 0; index < 160; index++) begin
+      case (stimulus.below(8))
+        0: begin
+          foreign_mask = 4'h0;
+          own_mask = 4'h0;
+        end
+        1: begin
+          foreign_mask = 4'h1 << stimulus.below(4);
+          own_mask = 4'h0;
+        end
+        2: begin
+          foreign_mask = 4'h0;
+          own_mask = 4'h1 << stimulus.below(4);
+        end
+        3: begin
+          foreign_mask = 4'hf;
+          own_mask = 4'hf;
+        end
+        default: begin
+          foreign_mask = 4'h1 << stimulus.below(4);
+          own_mask = 4'h1 << stimulus.below(4);
+        end
+      endcase
+      if (index == 100) begin
+        wait_drained(loaded_budget(100), "sparse tones");
+        ready_mode = READY_BURSTS;
+        ready_percent = 80;
+      end
+      end_of_sounding = index < 100 ? index == 49 || index == 99 : stimulus.chance(25) || index == 159;
+      tone = make_tone(number++, foreign_mask, own_mask, end_of_sounding, 1'b0);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    wait_drained(loaded_budget(60), "sparse tones under back-pressure");
+  endtask
+
+  // Overflow cases, then unit-norm tones for the geometry check.
+  task automatic test_overflow();
+    nse_tone tone;
+    nse_tone check;
+    int number = 0;
+    int kind;
+    int geometry_before;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+
+    // f0 = (0.6, 0.8) and s0 = (0.99, -0.99) in the I parts of elements 0 and 1, all else zero: f0 has unit
+    // energy, s0 has energy 1.96, and s0 - <q0, s0> q0 = (1.109, -0.832) saturates in element 0.
+    for (int placement = 0; placement < 3; placement++) begin
+      tone = new();
+      tone.number = number++;
+      tone.foreign_mask = 4'h1;
+      tone.own_mask = 4'h1;
+      tone.end_of_sounding = placement == 2;
+      tone.foreign[0] = '0;
+      tone.own[0] = '0;
+      case (placement)
+        0: begin
+          tone.foreign[0][15:0] = 16'sd19661;
+          tone.foreign[0][47:32] = 16'sd26214;
+          tone.own[0][15:0] = 16'sd32440;
+          tone.own[0][47:32] = -16'sd32440;
+        end
+        1: begin
+          tone.foreign[0][31:16] = 16'sd19661;
+          tone.foreign[0][63:48] = 16'sd26214;
+          tone.own[0][31:16] = 16'sd32440;
+          tone.own[0][63:48] = -16'sd32440;
+        end
+        default: begin
+          tone.foreign[0][207:192] = 16'sd19661;
+          tone.foreign[0][239:224] = 16'sd26214;
+          tone.own[0][207:192] = 16'sd32440;
+          tone.own[0][239:224] = -16'sd32440;
+        end
+      endcase
+      check = new();
+      check.foreign = tone.foreign;
+      check.own = tone.own;
+      check.evaluate();
+      if (!check.saturated || check.own_flag != 4'h1 || check.foreign_flag != 4'h0)
+        fail($sformatf("the model does not flag the overflow case: status %h", check.status));
+      push_packet(tone_packet(tone, 0, 0));
+    end
+
+    // Energies above 1.0, full-scale elements and the largest amplitude
+    push_packet(config_packet('0, {4{16'hffff}}, 1'b0, 0, 0));
+    for (int index = 0; index < 12; index++) begin
+      tone = make_tone(number++, 4'hf, 4'hf, index == 11, 1'b0);
+      for (int i = 0; i < 4; i++) begin
+        kind = index < 4 ? VECTOR_HOT : index < 8 ? VECTOR_RAW : VECTOR_EXTREME;
+        tone.foreign[i] = make_vector(kind, tone.foreign, i);
+        tone.own[i] = make_vector(index < 6 ? VECTOR_UNIT : VECTOR_HOT, tone.foreign, 4);
+      end
+      push_packet(tone_packet(tone, 0, 0));
+    end
+
+    // Energies on a rounding tie of the mantissa X, on seed table boundaries and at the ends of the range, as the
+    // first foreign vector or as the only own vector, where the drop test sees them unchanged
+    push_packet(config_packet('0, {4{16'h8000}}, 1'b0, 0, 0));
+    for (int index = 0; index < 28; index++) begin
+      longint normalized;
+      longint energy;
+      int parity = index % 2;
+
+      if (index < 16)
+        normalized = (longint'(stimulus.range(1 << (17 - parity), (1 << (18 - parity)) - 1)) << (22 + parity))
+                     | (64'sd1 << (21 + parity));
+      else
+        normalized = (64'sd1 << 39) | (longint'(stimulus.range(1, 31)) << 34);
+      energy = normalized >> (10 - parity);
+      if (index >= 20 && index < 24)
+        energy = energy - 1;
+      if (index == 24)
+        energy = 1;
+      if (index == 25)
+        energy = 64'sd1 << 30;
+      if (index == 26)
+        energy = 4 * 64'sd32767 * 64'sd32767;
+      tone = make_tone(number++, 4'h0, 4'h0, index == 27, 1'b0);
+      if (index % 4 < 2) begin
+        tone.foreign_mask = 4'h1;
+        tone.own_mask = 4'hf;
+        tone.foreign[0] = vector_with_energy(energy);
+      end else begin
+        tone.own_mask = 4'h1;
+        tone.own[0] = vector_with_energy(energy);
+      end
+      push_packet(tone_packet(tone, 0, 0));
+    end
+
+    // Unit-norm tones under the reset configuration
+    push_packet(config_packet('0, {4{16'h8000}}, 1'b0, 0, 0));
+    for (int index = 0; index < 24; index++) begin
+      tone = make_tone(number++, random_mask() | 4'h1, 4'hf, index == 23, 1'b0);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    geometry_before = geometry_checked;
+    wait_drained(loaded_budget(number), "overflow");
+    if (geometry_checked - geometry_before < 24)
+      fail($sformatf("only %0d outputs passed through the geometry check", geometry_checked - geometry_before));
+  endtask
+
+  // The last tone of a sounding must leave with the other bank empty, whenever the next sounding arrives.
+  task automatic test_drain(int step);
+    nse_tone tone;
+    int number = 0;
+    int headers;
+    int target;
+    longint header_edge;
+
+    ready_mode = READY_HIGH;
+    for (int delay = 0; delay <= 400; delay += step) begin
+      headers = headers_seen;
+      target = tones_out + 1;
+      tone = make_tone(number++, 4'hf, 4'hf, 1'b1, 1'b0);
+      push_packet(tone_packet(tone, 0, 0));
+      while (headers_seen == headers)
+        @(negedge clk);
+      header_edge = last_header_edge;
+
+      while (edge_count < header_edge + delay) begin
+        @(negedge clk);
+        if (tones_out < target && edge_count > header_edge + 2 * tone_budget)
+          fail($sformatf("the last tone of a sounding took over %0d cycles, delay %0d", 2 * tone_budget, delay));
+      end
+      tone = make_tone(number++, random_mask(), random_mask(), 1'b1, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+
+      while (tones_out < target) begin
+        @(negedge clk);
+        if (edge_count > header_edge + 2 * tone_budget)
+          fail($sformatf("the last tone of a sounding took over %0d cycles, delay %0d", 2 * tone_budget, delay));
+      end
+      wait_drained(loaded_budget(2), $sformatf("drain, delay %0d", delay));
+    end
+  endtask
+
+  // Random traffic, back-pressure and resets at random points.
+  task automatic test_stress();
+    nse_tone tone;
+    int number = 0;
+    int length;
+
+    ready_mode = READY_BURSTS;
+    ready_percent = 70;
+    for (int round = 0; round < 6; round++) begin
+      for (int sounding = 0; sounding < 3; sounding++) begin
+        length = stimulus.range(1, 12);
+        for (int index = 0; index < length; index++) begin
+          tone = make_tone(number++, random_mask(), random_mask(), index == length - 1, 1'b1);
+          if (stimulus.chance(15))
+            push_packet(config_packet(random_threshold(tone), random_amplitudes(), stimulus.chance(20),
+                                      stimulus.chance(20) ? 1 : 0, 0));
+          push_packet(tone_packet(tone, stimulus.chance(10) ? stimulus.range(-3, 3) : 0, 10));
+        end
+      end
+      if (round < 5) begin
+        wait_cycles(stimulus.range(50, 4000));
+        apply_reset(stimulus.range(4, 12));
+      end
+    end
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    wait_drained(loaded_budget(number), "stress");
+  endtask
+
+  // MAIN
+  initial begin
+    int failures;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
+    tone_budget = lanes == 2 ? 640 : 384;
+    stimulus = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
+    $display("INFO test %s seed %0d lanes %0d period %f ns", test_name, seed, lanes, period_ns);
+
+    failures = nse_check::check_model(2000);
+    if (failures != 0)
+      fail($sformatf("the model failed %0d self-checks", failures));
+
+    // Power-up reset
+    wait_cycles(1);
+    hold_new_packets = 1'b1;
+    rst_n = 1'b0;
+    wait_cycles(6);
+    rst_n = 1'b1;
+    while (reset_active || reset_low)
+      @(negedge clk);
+
+    case (test_name)
+      "workload": begin
+        cycle_limit = 250 * tone_budget + 30000;
+        test_workload();
+      end
+      "random": begin
+        cycle_limit = 200000;
+        test_random(110, 10);
+      end
+      "backpressure": begin
+        cycle_limit = 200000;
+        test_backpressure();
+      end
+      "config": begin
+        cycle_limit = 150000;
+        test_config();
+      end
+      "soundings": begin
+        cycle_limit = 200000;
+        test_soundings();
+      end
+      "malformed": begin
+        cycle_limit = 100000;
+        test_malformed();
+      end
+      "reset": begin
+        cycle_limit = 60000;
+        test_reset();
+      end
+      "sparse": begin
+        cycle_limit = 150000;
+        test_sparse();
+      end
+      "overflow": begin
+        cycle_limit = 60000;
+        test_overflow();
+      end
+      "drain": begin
+        cycle_limit = 1000000;
+        test_drain(1);
+      end
+      "stress": begin
+        cycle_limit = 100000;
+        test_stress();
+      end
+      default:
+        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    wait_cycles(20);
+    if (ingest_queue.size() != 0 || model.busy() || out_beat != 0)
+      fail("traffic left over at the end");
+    if (m_axis_tvalid)
+      fail("m_axis_tvalid is high with nothing outstanding");
+    $display("INFO %0d tones in, %0d out, %0d outputs checked for geometry (worst %f of the bound), %0d resets",
+             model.tones_received, tones_out, geometry_checked, geometry_worst, resets_seen);
+    $display("INFO energies equal to the threshold %0d, one below it %0d", threshold_equal, threshold_one_below);
+    $display("INFO first beat after reset taken at edge B+4 after %0d of %0d resets", taken_after_reset, resets_seen);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
