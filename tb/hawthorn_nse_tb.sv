@@ -604,7 +604,7 @@ module hawthorn_nse_tb;
       @(negedge clk);
   endtask
 
-  // Cycles allowed for a number of tones to pass through.
+  // Cycles allowed for a number of tones to pass through
   function automatic int loaded_budget(int tones);
     return tones * tone_budget + 2000;
   endfunction
@@ -644,7 +644,7 @@ module hawthorn_nse_tb;
       fail($sformatf("channel_cycles %0d is above %0d", channel_cycles, channel_budget));
   endtask
 
-  // Random soundings with configuration packets between and inside them.
+  // Random soundings with configuration packets between and inside them
   task automatic test_random(int tones_wanted, int gap_percent);
     nse_tone tone;
     int number = 0;
@@ -710,7 +710,7 @@ module hawthorn_nse_tb;
     wait_drained(loaded_budget(140) + 20000, "back-pressure");
   endtask
 
-  // Configuration before a sounding, in mid-bank, at a bank boundary, in a row, and the no-op bit.
+  // Configuration before a sounding, in mid-bank, at a bank boundary, in a row, and the no-op bit
   task automatic test_config();
     nse_tone tone;
     int number = 0;
@@ -762,7 +762,7 @@ module hawthorn_nse_tb;
     wait_drained(loaded_budget(number), "configuration");
   endtask
 
-  // Soundings of 1, 31, 32 and 33 tones, each drained before the next, then back to back.
+  // Soundings of 1, 31, 32 and 33 tones, each drained before the next, then back to back
   task automatic test_soundings();
     int lengths [7] = '{1, 31, 32, 33, 1, 33, 1};
     nse_tone tone;
@@ -780,7 +780,7 @@ module hawthorn_nse_tb;
     wait_drained(loaded_budget(40), "soundings back to back");
   endtask
 
-  // Short and long feedback packets and long configuration packets.
+  // Short and long feedback packets and long configuration packets
   task automatic test_malformed();
     nse_tone tone;
     int number = 0;
@@ -815,7 +815,7 @@ module hawthorn_nse_tb;
     wait_drained(loaded_budget(number), "malformed packets");
   endtask
 
-  // Reset in mid-packet on the ingest, mid-tone in the solver and mid-packet on the output.
+  // Reset in mid-packet on the ingest, mid-tone in the solver and mid-packet on the output
   task automatic test_reset();
     nse_tone tone;
     int number = 0;
@@ -898,7 +898,7 @@ module hawthorn_nse_tb;
       fail($sformatf("%0d resets seen, not 5", resets_seen));
   endtask
 
-  // Sparse tones back to back at the full input rate, then in short soundings under back-pressure.
+  // Sparse tones back to back at the full input rate, then in short soundings under back-pressure
   task automatic test_sparse();
     nse_tone tone;
     int number = 0;
@@ -942,7 +942,7 @@ module hawthorn_nse_tb;
     wait_drained(loaded_budget(60), "sparse tones under back-pressure");
   endtask
 
-  // Overflow cases, then unit-norm tones for the geometry check.
+  // Overflow cases, rounding corners of the reciprocal square root, then unit-norm tones for the geometry check
   task automatic test_overflow();
     nse_tone tone;
     nse_tone check;
@@ -1050,7 +1050,7 @@ module hawthorn_nse_tb;
       fail($sformatf("only %0d outputs passed through the geometry check", geometry_checked - geometry_before));
   endtask
 
-  // The last tone of a sounding must leave with the other bank empty, whenever the next sounding arrives.
+  // The last tone of a sounding must leave with the other bank empty, whenever the next sounding arrives
   task automatic test_drain(int step);
     nse_tone tone;
     int number = 0;
@@ -1085,7 +1085,7 @@ module hawthorn_nse_tb;
     end
   endtask
 
-  // Random traffic, back-pressure and resets at random points.
+  // Random traffic, back-pressure and resets at random points
   task automatic test_stress();
     nse_tone tone;
     int number = 0;

@@ -68,12 +68,12 @@ package nse_tb_pkg;
       return result;
     endfunction
 
-    // Unit-norm columns, as a sounding delivers them.
+    // Unit-norm columns, as a sounding delivers them
     function vector_t unit_vector();
       return vector(1.0 - uniform() * 0.001);
     endfunction
 
-    // Random complex mix of the first count base vectors at the given norm, plus a residual of norm noise.
+    // Random complex mix of the first count base vectors at the given norm, plus a residual of norm noise
     function vector_t mix_vector(vector_t base [4], int count, real norm, real noise);
       real values [16];
       real sum = 0.0;
@@ -203,7 +203,7 @@ package nse_tb_pkg;
     endfunction
 
     // MODEL SELF-CHECK
-    // The seed table against its formula, and the reciprocal square root against 1/sqrt within 1e-4.
+    // The seed table against its formula, and the reciprocal square root against 1/sqrt within 1e-4
     static function int check_model(int samples);
       int failures = 0;
       real centre;
