@@ -9,10 +9,16 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
 # LAYOUT STAGE
-# run_stage(stage): one laypnr session on flow/STAGE.tcl, with its log beside its database
+# run_flow(script, log, environment): one laypnr session on a flow script. Assignments in the environment
+# argument come last, so they override the defaults.
+define run_flow
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC) FUNC_SDC=$(SDC) $(3) \
+	$(PNR) -exit -threads $(THREADS) $(1) 2>&1 | tee $(2)
+endef
+
+# run_stage(stage, environment): flow/STAGE.tcl, with its log beside its database
 define run_stage
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC) FUNC_SDC=$(SDC) \
-	$(PNR) -exit -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1)/$(1).log
+$(call run_flow,flow/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log,$(2))
 endef
 
 # SYNTHESIS
