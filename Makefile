@@ -8,11 +8,13 @@ BUILD_DIR := build/$(TOP)
 THREADS ?= 8
 LANES ?=
 SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+PYTHON_EXE ?= python3
 RTL_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-LAYOUT_STAGES := floorplan pdn scan_swap bitslice global_place scan_stitch detail_place
+LAYOUT_STAGES := floorplan pdn scan_swap bitslice global_place scan_stitch detail_place cts route
 
 PLACED_STAGE := scan_stitch
 PLACED_EQUIV_DIR := $(BUILD_DIR)/equiv_placed
@@ -25,7 +27,9 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) bench bench-lanes2 scan-sim xcheck clean FORCE
+.PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) eco final gds views handoff picture
+.PHONY: bench bench-lanes2 scan-sim xcheck vt-share floorplan-check sites-check clock-check
+.PHONY: signoff signoff-run clean FORCE
 .PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 # STAMPS
@@ -70,8 +74,139 @@ $(eval $(call layout_stage,bitslice,$(BUILD_DIR)/scan_swap/$(TOP).odb))
 $(eval $(call layout_stage,global_place,$(BUILD_DIR)/bitslice/$(TOP).odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD_DIR)/global_place/$(TOP).odb))
 $(eval $(call layout_stage,detail_place,$(BUILD_DIR)/scan_stitch/$(TOP).odb))
+$(eval $(call layout_stage,cts,$(BUILD_DIR)/detail_place/$(TOP).odb))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/cts/$(TOP).odb))
 
 place: detail_place
+
+LAYOUT_DEFS := $(foreach stage,$(LAYOUT_STAGES),$(BUILD_DIR)/$(stage)/$(TOP).def)
+$(LAYOUT_DEFS): $(BUILD_DIR)/%/$(TOP).def: $(BUILD_DIR)/%/$(TOP).odb ;
+
+$(BUILD_DIR)/pdn/power_sources.toml: $(BUILD_DIR)/pdn/$(TOP).odb ;
+
+$(BUILD_DIR)/bitslice/sites.tsv: $(BUILD_DIR)/bitslice/$(TOP).odb ;
+
+# ECO
+# With sign-off's parasitics of the finished layout (ECO_SPEF_SLOW, ECO_SPEF_FAST or both), flow/eco.tcl repairs
+# that layout. Without them the routed database passes through unchanged.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+ECO_SPEFS := $(strip $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+
+eco: $(ECO_DIR)/$(TOP).odb
+
+$(ECO_DIR)/inputs.sha256: $(BUILD_DIR)/route/$(TOP).odb $(if $(ECO_SPEFS),$(ECO_SPEFS) flow/eco.tcl $(LAYOUT_INPUTS)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),slow=$(ECO_SPEF_SLOW) fast=$(ECO_SPEF_FAST) \
+	  $(if $(ECO_SPEFS),threads=$(THREADS) $(PNR_VERSION)))
+
+ifeq ($(ECO_SPEFS),)
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256
+	rm -f $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP).spef
+	cp $(BUILD_DIR)/route/$(TOP).odb $(BUILD_DIR)/route/$(TOP).def $(ECO_DIR)/
+	echo "no sign-off parasitics given, the routed database is passed through" | tee $(ECO_DIR)/eco.log
+else
+# The repair reads the final layout that the parasitics were extracted from. It stops unless that layout was
+# finished from the current route through a pass-through ECO, because it would otherwise repair an older layout.
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256
+	@test -s $(BUILD_DIR)/final/$(TOP).odb || { echo "no final layout to repair: build one without ECO parasitics first"; exit 1; }
+	@cmp -s $(BUILD_DIR)/route/$(TOP).odb $@ || \
+	  { echo "the final layout is not from the current route: build it without ECO parasitics first"; exit 1; }
+	$(call run_stage,eco,ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST))
+	@test -s $@
+endif
+
+# FINAL
+# flow/final.tcl reads the routed database from route/. It runs on a view of the build folder in which route/ is
+# the ECO stage, so that it finishes the ECO's result.
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_INPUT := $(BUILD_DIR)/final_input
+
+final: $(FINAL_DIR)/$(TOP).odb
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb $(BUILD_DIR)/pdn/power_sources.toml flow/final.tcl $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
+
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
+	rm -rf $(FINAL_INPUT)
+	mkdir -p $(FINAL_INPUT)
+	ln -s ../eco $(FINAL_INPUT)/route
+	ln -s ../pdn $(FINAL_INPUT)/pdn
+	ln -s ../final $(FINAL_INPUT)/final
+	$(call run_flow,flow/final.tcl,$(FINAL_DIR)/final.log,BUILD_DIR=$(FINAL_INPUT))
+	@test -s $@
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef: $(FINAL_DIR)/$(TOP).odb ;
+
+# GDS
+GDS := $(FINAL_DIR)/$(TOP).gds
+GDS_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
+
+gds: $(GDS)
+
+$(BUILD_DIR)/gds/inputs.sha256: $(FINAL_DIR)/$(TOP).def flow/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(GDS_VERSION))
+
+$(GDS): $(BUILD_DIR)/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --out $@ 2>&1 | tee $(BUILD_DIR)/gds/gds.log
+	@test -s $@
+
+# HAND-OFF VIEWS
+# One session a view: the abstract gives the LEF, netlist and both modes' SDC, and each corner its Liberty and SPEF.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP).$(corner).lib)
+VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
+VIEW_ABSTRACT := $(addprefix $(VIEW_DIR)/$(TOP).,v func.sdc shift.sdc)
+VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS)
+
+views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
+
+$(VIEW_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/abstract.log,VIEW=abstract SHIFT_SDC=$(SHIFT_SDC))
+	@test -s $@
+
+$(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/inputs.sha256
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/$*.log,VIEW=$*)
+	@test -s $@
+
+$(VIEW_ABSTRACT): $(VIEW_DIR)/$(TOP).lef ;
+
+$(VIEW_SPEFS): $(VIEW_DIR)/$(TOP).%.spef: $(VIEW_DIR)/$(TOP).%.lib ;
+
+# HAND-OFF
+# The views, the GDS and the register sites of the placement script, with a checksum list.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_FILES := $(GDS) $(VIEW_FILES) $(BUILD_DIR)/bitslice/sites.tsv
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+$(BUILD_DIR)/handoff.sha256: $(HANDOFF_FILES) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/handoff.sha256
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(GDS) $(VIEW_FILES) $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/bitslice/sites.tsv $(HANDOFF_DIR)/$(TOP).sites.tsv
+	cd $(HANDOFF_DIR) && sha256sum $(TOP).* > SHA256SUMS
+
+# PICTURE
+# The layout viewer draws 1,000 pixels wide. The copy for the README is scaled down to a palette image.
+PICTURE_DIR := $(BUILD_DIR)/picture
+
+picture: $(PICTURE_DIR)/$(TOP).png
+
+$(PICTURE_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).def flow/picture.tcl flow/settings.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PICTURE_DIR)/$(TOP).png: $(PICTURE_DIR)/inputs.sha256
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) PICTURE_STAGE=final PICTURE=$(PICTURE_DIR)/full.png \
+	  openroad -exit -no_init -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(PICTURE_DIR)/picture.log
+	magick $(PICTURE_DIR)/full.png -resize 640x -strip PNG8:$@
 
 # BENCH
 bench:
@@ -87,6 +222,61 @@ scan-sim: $(SCAN_SIM_DIR)/passed
 $(BUILD_DIR)/scan_stitch/chains.tsv: $(BUILD_DIR)/scan_stitch/$(TOP).odb ;
 
 xcheck: $(XCHECK_DIR)/passed
+
+# LAYOUT CHECKS
+CHECK_DIR := $(BUILD_DIR)/checks
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(foreach flavour,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT_LEF_DIR)/fakeram_256x128.lef
+SLVT_MAX_PCT := 32
+
+vt-share: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_vt_share.py --def $< $(addprefix --lef ,$(CELL_LEFS)) --max-pct $(SLVT_MAX_PCT) \
+	  2>&1 | tee $(CHECK_DIR)/vt_share.txt
+
+# floorplan_check(stage): the floorplan, pin, tap, chain and site checks on the layout of that stage
+define floorplan_check
+	@mkdir -p $(CHECK_DIR)
+	BUILD_DIR=$(BUILD_DIR) PLACED_STAGE=$(1) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(CHECK_DIR)/floorplan_$(1).txt
+endef
+
+FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl flow/settings.tcl $(BUILD_DIR)/floorplan/$(TOP).def \
+  $(BUILD_DIR)/bitslice/sites.tsv
+
+floorplan-check: $(FLOORPLAN_CHECK_INPUTS) $(BUILD_DIR)/detail_place/$(TOP).def
+	$(call floorplan_check,detail_place)
+
+sites-check: $(FLOORPLAN_CHECK_INPUTS) $(FINAL_DIR)/$(TOP).def
+	$(call floorplan_check,final)
+
+clock-check: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef $(SDC)
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	python3 scripts/check_clock_tree.py --def $(FINAL_DIR)/$(TOP).def --sdc $(SDC) --spef $(FINAL_DIR)/$(TOP).spef \
+	  --threads $(THREADS) --log-dir $(CHECK_DIR)/clock_tree 2>&1 | tee $(CHECK_DIR)/clock_tree.txt
+
+# SIGN-OFF
+# The whole sign-off, then the project's own checks in scripts/signoff_own.sh, which run whatever the verdict.
+# The sign-off passes on SIGNOFF PASS and on SIGNOFF OPEN, where every failure is on the pending list.
+SIGNOFF_DIR := build/signoff/$(TOP)
+SIGNOFF_LOG := build/signoff/$(TOP).log
+SIGNOFF_RESULT := build/signoff/$(TOP).result
+
+signoff: gds views handoff picture
+	-$(MAKE) --no-print-directory signoff-run
+	bash scripts/signoff_own.sh $(SIGNOFF_RESULT)
+
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def $(GDS)
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@rm -f $(SIGNOFF_RESULT)
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
+	pattern='^SIGNOFF (PASS|OPEN)( |$$)'; \
+	if [[ $$status = 0 && $$verdict =~ $$pattern ]]; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $$verdict (exit $$status)" | tee $(SIGNOFF_RESULT); \
+	test $$result = PASS
 
 # CONTINUOUS INTEGRATION
 # Every part fails the run on its first failure, and build/ci/times.txt keeps how long each took.
