@@ -18,7 +18,7 @@ read_db $build_dir/detail_place/$design.odb
 read_sdc_strict $func_sdc
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # CLOCK WIRE ESTIMATE

@@ -19,7 +19,7 @@ read_sdc_strict $func_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -128,7 +128,7 @@ connect_supplies
 
 # CHECKS
 check_placement -verbose -report_file_name $reports/check_placement.rpt
-check_supplies $reports placed
+check_supplies $reports 1
 drt::check_drc -output_file $reports/drc.rpt
 set violations [[$block findMarkerCategory DRC] getMarkerCount]
 puts "ECO checks: $violations routing violations, $antenna_count antenna violations"

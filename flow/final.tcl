@@ -30,7 +30,7 @@ connect_supplies
 # CHECKS
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 check_macros
-check_supplies $reports placed
+check_supplies $reports 1
 drt::check_drc -output_file $reports/drc.rpt
 set violations [[$block findMarkerCategory DRC] getMarkerCount]
 set antenna_count [check_antennas -report_file $reports/antenna.rpt]

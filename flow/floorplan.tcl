@@ -90,7 +90,8 @@ proc slot_rows {left right} {
 }
 
 # Each bank is a mirrored SRAM and an upright one with their pins facing across
-# the channel. The two banks stand back to back.
+# the channel. The two banks stand back to back, a small gap apart, because the
+# router counts macros whose obstructions meet as hemming in their pins.
 set core_top [expr {$core_margin + $core_height}]
 set feedback_y [expr {$core_top - $sram_height}]
 set x [snap_up $sram_west_gap $site_width]
@@ -102,9 +103,9 @@ foreach {foreign own} $feedback {
     set x [expr {$x + $site_width}]
   }
   place_macro -macro_name $own -location [list $x $feedback_y] -orientation R0 -exact
-  set x [expr {$x + $sram_width}]
+  set feedback_east [expr {$x + $sram_width}]
+  set x [snap_up [expr {$feedback_east + $sram_back_gap}] $site_width]
 }
-set feedback_east $x
 
 # The output pair sits in the south-east corner, pins facing across its channel.
 set output_west_x [expr {$core_width - $sram_width}]

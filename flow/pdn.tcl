@@ -59,42 +59,192 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
+# SRAM STRIPES
+# The supply pins of every SRAM are M4 stripes across its width, one box each.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+proc stripes_of {inst net_name} {
+  set boxes {}
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"
+        || [[$iterm getNet] getName] ne $net_name} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set rect [odb::Rect]
+        $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $rect
+        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 # M8 OVER THE SRAMS
-# The SRAM stacks take M8 away over every macro and its halo, which cuts the
-# horizontal straps into pieces that only M9 joins. The gaps are filled again,
-# so that M8 runs across the block, and the stacks in the way go below.
+# The SRAM stacks take M8 away over the macros and their surroundings, which
+# cuts the horizontal straps into pieces that only M9 joins. The gaps are filled
+# again, so that M8 runs across the block. Over an SRAM and its halo the fill is
+# a bridge as tall as a strap, rounded to whole stripe pitches, whose edges lie
+# halfway between two stripes, so that every stack pad is either under it or
+# clear of it.
+proc macros_under {x0 x1 y0 y1} {
+  set found {}
+  set halo [dbu $::macro_halo]
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    if {[$box xMin] - $halo < $x1 && [$box xMax] + $halo > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc stripe_centres {inst net_name} {
+  return [lsort -integer [lmap stripe [stripes_of $inst $net_name] {expr {([lindex $stripe 1] + [lindex $stripe 3]) / 2}}]]
+}
+
+# Halfway points between neighbouring stripes of either net.
+proc stripe_gaps {inst} {
+  set centres [lsort -integer [concat [stripe_centres $inst VDD] [stripe_centres $inst VSS]]]
+  return [lmap low [lrange $centres 0 end-1] high [lrange $centres 1 end] {expr {($low + $high) / 2}}]
+}
+
+# The bridge nearest the band whose steps down to it keep the minimum step. All
+# SRAMs under it must have their stripes on the same heights.
+proc bridge_span {under y0 y1} {
+  set gaps [stripe_gaps [lindex $under 0]]
+  set pitches [expr {round([dbu $::strap_width] / double([lindex $gaps 1] - [lindex $gaps 0]))}]
+  set step [$::m8 getMinStep]
+  set best {}
+  foreach bottom [lrange $gaps 0 end-$pitches] top [lrange $gaps $pitches end] {
+    set low [expr {abs($bottom - $y0)}]
+    set high [expr {abs($y1 - $top)}]
+    if {($low == 0 || $low >= $step) && ($high == 0 || $high >= $step)
+        && ($best eq "" || $low + $high < [lindex $best 0])} {
+      set best [list [expr {$low + $high}] $bottom $top]
+    }
+  }
+  if {$best eq ""} {
+    error "no bridge fits the stripes of [[lindex $under 0] getName] at [um $y0] um"
+  }
+  lassign $best - bottom top
+  foreach inst [lrange $under 1 end] {
+    set gaps [stripe_gaps $inst]
+    if {$bottom ni $gaps || $top ni $gaps} {
+      error "the stripes of [$inst getName] and [[lindex $under 0] getName] do not line up under the M8 strap at [um $y0] um"
+    }
+  }
+  return [list $bottom $top]
+}
+
+# Fills a gap of a band, strap-wide between the SRAMs and with a bridge over
+# them, and returns the strap-wide spans.
+proc fill_gap {swire net_name x0 x1 y0 y1} {
+  set halo [dbu $::macro_halo]
+  set spans {}
+  foreach inst [macros_under $x0 $x1 $y0 $y1] {
+    set box [$inst getBBox]
+    lappend spans [list [expr {max($x0, [$box xMin] - $halo)}] [expr {min($x1, [$box xMax] + $halo)}] $inst]
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right inst
+    if {[llength $merged] && $left <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+      lset merged end 2 [concat [lindex $merged end 2] $inst]
+    } else {
+      lappend merged [list $left $right [list $inst]]
+    }
+  }
+  set full {}
+  set x $x0
+  foreach span [concat $merged [list [list $x1 $x1 {}]]] {
+    lassign $span left right under
+    if {$left > $x} {
+      lappend full [list $x $left]
+      odb::dbSBox_create $swire $::m8 $x $y0 $left $y1 STRIPE
+      lappend ::fill [list $net_name $x $y0 $left $y1]
+    }
+    if {$right > $left} {
+      lassign [bridge_span $under $y0 $y1] bottom top
+      odb::dbSBox_create $swire $::m8 $left $bottom $right $top STRIPE
+      lappend ::fill [list $net_name $left $bottom $right $top]
+      lappend ::bridges [list $net_name $left $bottom $right $top $under]
+    }
+    set x [expr {max($x, $right)}]
+  }
+  return $full
+}
+
 set m8 [$tech findLayer M8]
 set die [$block getDieArea]
+set full_spans {}
+set fill {}
 set bridges {}
 foreach net_name {VDD VSS} {
-  set pieces {}
+  set spans {}
   foreach box [supply_shapes $net_name] {
     if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getWireShapeType] eq "STRIPE"} {
-      dict lappend pieces [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+      dict lappend spans [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
     }
   }
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  dict for {band spans} $pieces {
+  dict for {band ranges} $spans {
     lassign $band y0 y1
     set x [$die xMin]
-    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$die xMax] [$die xMax]]]] {
-      lassign $span left right
+    foreach range [concat [lsort -integer -index 0 $ranges] [list [list [$die xMax] [$die xMax]]]] {
+      lassign $range left right
       if {$left > $x} {
-        odb::dbSBox_create $swire $m8 $x $y0 $left $y1 STRIPE
-        lappend bridges [list $net_name $x $y0 $left $y1]
+        foreach span [fill_gap $swire $net_name $x $left $y0 $y1] {
+          dict lappend full_spans $band $span
+        }
+      }
+      if {$right > $left} {
+        dict lappend full_spans $band [list $left $right]
       }
       set x [expr {max($x, $right)}]
     }
   }
 }
+puts "M8 fill: [llength $fill] pieces, [llength $bridges] of them bridges over SRAMs"
+
+# Strap-wide M8 on each band, as runs without a break.
+set pieces {}
+dict for {band spans} $full_spans {
+  lassign $band y0 y1
+  set run {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right
+    if {[llength $run] && $left <= [lindex $run 1]} {
+      lset run 1 [expr {max([lindex $run 1], $right)}]
+    } else {
+      if {[llength $run]} {
+        lappend pieces [list [lindex $run 0] $y0 [lindex $run 1] $y1]
+      }
+      set run [list $left $right]
+    }
+  }
+  lappend pieces [list [lindex $run 0] $y0 [lindex $run 1] $y1]
+}
+
 # JUMPERS
 # A stack from an M9 strap cannot pass an M8 strap of either net, so the rails
-# under every M8 strap get no feed from above. Each M9 strap therefore carries a
-# short M7 jumper across every M8 strap near rows. Stacks join the rails under
-# the strap to the jumper, and its ends reach past both edges to M9. The ends are
-# drawn again as landings, since a via to M9 is only made where the whole overlap
-# of two shapes is clear of M8.
-set straps {M8 {} M9 {}}
+# under every M8 strap get no feed from above, and neither do the SRAM stripes of
+# the other net under a bridge. Each M9 strap therefore carries a short M7 jumper
+# across every M8 strap or bridge that it crosses. Stacks join the rails or
+# stripes under the M8 to the jumper, and its ends reach past both edges to M9.
+# The ends are drawn again as landings, since a via to M9 is only made where the
+# whole overlap of two shapes is clear of M8. An end that would reach over an
+# SRAM stops at its halo, where no rails lie, and takes no landing.
+set straps {}
 set rails {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
   foreach box [supply_shapes $net_name] {
@@ -102,13 +252,14 @@ foreach net_name {VDD VSS} {
       continue
     }
     set layer [[$box getTechLayer] getName]
-    if {[$box getWireShapeType] eq "STRIPE" && [dict exists $straps $layer]} {
-      dict lappend straps $layer [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box getWireShapeType] eq "STRIPE" && $layer eq "M9"} {
+      lappend straps [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && $layer eq [lindex $rail_layers 1]} {
       dict lappend rails $net_name [expr {([$box yMin] + [$box yMax]) / 2}]
     }
   }
 }
+set straps [lsort -unique $straps]
 foreach net_name {VDD VSS} {
   dict set rails $net_name [lsort -integer -unique [dict get $rails $net_name]]
 }
@@ -136,16 +287,6 @@ proc jumper_end {net_name y direction} {
   return [expr {$rail + $direction * [dbu $::jumper_overhang]}]
 }
 
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo [dbu $macro_halo]
-    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-
 set jumper_layer_object [$tech findLayer $jumper_layer]
 set track_pitch [$jumper_layer_object getPitchX]
 set track_offset [$jumper_layer_object getOffsetX]
@@ -156,99 +297,149 @@ set jumper_wires {}
 foreach net_name {VDD VSS} {
   dict set jumper_wires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
-set bands [lsort -unique [lmap horizontal [dict get $straps M8] {list [lindex $horizontal 2] [lindex $horizontal 4]}]]
-set jumper_boxes {}
+
+proc track_near {x} {
+  return [expr {$::track_offset + round(($x - $::track_offset) / double($::track_pitch)) * $::track_pitch}]
+}
+
+
 set jumpers 0
-foreach vertical [lsort -unique [dict get $straps M9]] {
+foreach vertical $straps {
   lassign $vertical net_name x0 - x1 -
-  set centre [expr {$track_offset + round((($x0 + $x1) / 2.0 - $track_offset) / $track_pitch) * $track_pitch}]
+  set centre [track_near [expr {($x0 + $x1) / 2}]]
   set left [expr {$centre - $half_width}]
   set right [expr {$centre + $half_width}]
-  foreach band $bands {
-    lassign $band y0 y1
-    set swire [dict get $jumper_wires $net_name]
-    set bottom [jumper_end $net_name [expr {$y0 - $reach}] -1]
-    set top [jumper_end $net_name [expr {$y1 + $reach}] 1]
-    set over_macro 0
-    foreach keepout $keepouts {
-      lassign $keepout kx0 ky0 kx1 ky1
-      if {$left >= $kx0 && $right <= $kx1 && $bottom >= $ky0 && $top <= $ky1} {
-        set over_macro 1
-      }
-    }
-    if {$over_macro} {
+  foreach piece $pieces {
+    lassign $piece piece_left y0 piece_right y1
+    if {$left < $piece_left || $right > $piece_right} {
       continue
     }
+    set bottom [jumper_end $net_name [expr {$y0 - $reach}] -1]
+    set top [jumper_end $net_name [expr {$y1 + $reach}] 1]
+    set ends {bottom top}
+    foreach inst $macros {
+      set box [$inst getBBox]
+      if {[overlaps $box $left $bottom $right $top]} {
+        if {[$box yMin] > ($y0 + $y1) / 2} {
+          set top [expr {[$box yMin] - [dbu $macro_halo]}]
+          set ends [lsearch -all -inline -not $ends top]
+        } else {
+          set bottom [expr {[$box yMax] + [dbu $macro_halo]}]
+          set ends [lsearch -all -inline -not $ends bottom]
+        }
+      }
+    }
+    if {![llength $ends] || $top - $bottom < 2 * $landing} {
+      continue
+    }
+    set swire [dict get $jumper_wires $net_name]
     odb::dbSBox_create $swire $jumper_layer_object $left $bottom $right $top STRIPE
-    lappend jumper_boxes [list $left $bottom $right $top]
-    odb::dbSBox_create $swire $jumper_layer_object $left $bottom $right [expr {$bottom + $landing}] STRIPE
-    odb::dbSBox_create $swire $jumper_layer_object $left [expr {$top - $landing}] $right $top STRIPE
+    if {"bottom" in $ends} {
+      odb::dbSBox_create $swire $jumper_layer_object $left $bottom $right [expr {$bottom + $landing}] STRIPE
+    }
+    if {"top" in $ends} {
+      odb::dbSBox_create $swire $jumper_layer_object $left [expr {$top - $landing}] $right $top STRIPE
+    }
     incr jumpers
   }
 }
-puts "jumpers: $jumpers on $jumper_layer"
+puts "jumpers: $jumpers on $jumper_layer over the rails"
 
-# SRAM STACKS IN THE WAY
-# A stack goes as a whole: its vias, cuts and patches share one stripe and one
-# M9 strap. It goes if any part comes within the clearance of a bridge of the
-# other net, sticks out of a bridge of its own net, or meets a jumper. The SRAM
-# stripes that lose their stack are fed through the stripes of the same pin.
+# SRAM JUMPERS
+# Over an SRAM a jumper runs along the column of stacks that its M9 strap drops
+# to the stripes. The stacks under the bridge stop at the jumper, and the jumper
+# reaches on over the next stacks on either side, whose own vias take it to M9.
+# It needs no landings, which would not fit between the stack pads.
 set clearance [dbu $bridge_clearance]
 set m4_level [[$tech findLayer M4] getRoutingLevel]
-set strap_dbu [expr {[dbu $m9_pitch] / 2}]
-set strap_start [expr {[dbu $m9_offset] - $strap_dbu / 2}]
-set stack_parts {}
+set m8_level [$m8 getRoutingLevel]
+set columns {}
 foreach net_name {VDD VSS} {
   foreach box [supply_shapes $net_name] {
-    if {[$box isVia]} {
-      set level [via_level $box]
-    } elseif {[$box getWireShapeType] ni {STRIPE FOLLOWPIN}} {
-      set level [[$box getTechLayer] getRoutingLevel]
-    } else {
+    if {[$box isVia] && [via_level $box] == $m4_level} {
+      dict lappend columns $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+set sram_jumpers 0
+set sram_jumper_boxes {}
+set stopped 0
+foreach bridge $bridges {
+  lassign $bridge bridge_net bridge_left bridge_bottom bridge_right bridge_top under
+  foreach vertical $straps {
+    lassign $vertical net_name x0 - x1 -
+    if {$net_name eq $bridge_net || $x1 <= $bridge_left || $x0 >= $bridge_right} {
       continue
     }
-    if {$level >= $m4_level} {
-      set strap [expr {([$box xCenter] - $strap_start) / $strap_dbu}]
-      dict lappend stack_parts [list $net_name $strap [$box yCenter]] $box
+    foreach inst $under {
+      set box [$inst getBBox]
+      set xs {}
+      set ys {}
+      foreach foot [dict get $columns $net_name] {
+        lassign $foot x y
+        if {$x > $x0 && $x < $x1 && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set xs [lsort -integer -unique $xs]
+      if {![llength $xs]} {
+        continue
+      }
+      if {[llength $xs] > 1} {
+        error "the $net_name stacks of [$inst getName] under the strap at [um $x0] um stand in [llength $xs] columns"
+      }
+      set ys [lsort -integer -unique $ys]
+      set below [lmap y $ys {expr {$y < $bridge_bottom - $clearance ? $y : [continue]}}]
+      set above [lmap y $ys {expr {$y > $bridge_top + $clearance ? $y : [continue]}}]
+      if {[llength $below] < $jumper_feet || [llength $above] < $jumper_feet} {
+        error "the $net_name jumper over [$inst getName] at [um $bridge_bottom] um does not fit on the SRAM"
+      }
+      set half_pitch [expr {([lindex $above 1] - [lindex $above 0]) / 2}]
+      set bottom [expr {[lindex $below end-[expr {$jumper_feet - 1}]] - $half_pitch}]
+      set top [expr {[lindex $above [expr {$jumper_feet - 1}]] + $half_pitch}]
+      set centre [track_near [lindex $xs 0]]
+      set left [expr {$centre - $half_width}]
+      set right [expr {$centre + $half_width}]
+      foreach foot [supply_shapes $net_name] {
+        if {[$foot isVia] && [via_level $foot] >= $m8_level - 1
+            && [overlaps $foot $left [expr {$bridge_bottom - $clearance}] $right [expr {$bridge_top + $clearance}]]} {
+          odb::dbSBox_destroy $foot
+          incr stopped
+        }
+      }
+      odb::dbSBox_create [dict get $jumper_wires $net_name] $jumper_layer_object $left $bottom $right $top STRIPE
+      lappend sram_jumper_boxes [list $net_name $left $bottom $right $top]
+      incr sram_jumpers
     }
   }
 }
-set blockers {}
-foreach jumper $jumper_boxes {
-  foreach keepout $keepouts {
-    if {[lindex $jumper 0] < [lindex $keepout 2] && [lindex $jumper 2] > [lindex $keepout 0]
-        && [lindex $jumper 1] < [lindex $keepout 3] && [lindex $jumper 3] > [lindex $keepout 1]} {
-      lappend blockers $jumper
-      break
+puts "jumpers: $sram_jumpers on $jumper_layer over the SRAMs, $stopped stack vias to M8 and M9 taken off under them"
+
+# SRAM STACKS UNDER THE BRIDGES
+# A stack under a bridge of its own net lands on the bridge, which gets vias of
+# its own to the M9 strap, so the stack's via to M9 goes. Nothing of the other
+# net may come within the clearance of any fill.
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach box [supply_shapes $net_name] {
+    if {![$box isVia] || [via_level $box] < $m8_level - 1} {
+      continue
     }
-  }
-}
-set removed_stacks 0
-dict for {centre parts} $stack_parts {
-  set net_name [lindex $centre 0]
-  set hit 0
-  foreach box $parts {
-    foreach bridge $bridges {
-      lassign $bridge other x0 y0 x1 y1
-      if {[overlaps $box $x0 [expr {$y0 - $clearance}] $x1 [expr {$y1 + $clearance}]]
-          && ($other ne $net_name || [$box yMin] < $y0 || [$box yMax] > $y1)} {
-        set hit 1
+    foreach piece $fill {
+      lassign $piece other x0 y0 x1 y1
+      if {$other eq $net_name && [via_level $box] == $m8_level && [overlaps $box $x0 $y0 $x1 $y1]} {
+        odb::dbSBox_destroy $box
+        incr trimmed
+        break
+      }
+      if {$other ne $net_name && [overlaps $box $x0 [expr {$y0 - $clearance}] $x1 [expr {$y1 + $clearance}]]} {
+        error "a $net_name via at ([um [$box xMin]], [um [$box yMin]]) um comes within [um $clearance] um of $other fill"
       }
     }
-    foreach jumper $blockers {
-      if {[overlaps $box {*}$jumper]} {
-        set hit 1
-      }
-    }
-  }
-  if {$hit} {
-    foreach box $parts {
-      odb::dbSBox_destroy $box
-    }
-    incr removed_stacks
   }
 }
-puts "M8 bridges: [llength $bridges], SRAM stacks removed: $removed_stacks"
+puts "SRAM stacks ending on a bridge: $trimmed"
 
 # RAIL STACKS
 # The stacks onto the jumpers keep one column of cuts for the same reasons.
@@ -262,6 +453,57 @@ add_pdn_connect -grid stacks -layers [list $jumper_layer M9]
 add_pdn_connect -grid stacks -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 pdngen -failed_via_report [stage_dir pdn]/failed_vias.rpt
 
+# SRAM STRIPE FEEDS
+# Every supply stripe of every SRAM takes a stack that reaches M8 or a jumper.
+set feet {VDD {} VSS {}}
+set tops {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach box [supply_shapes $net_name] {
+    if {[$box isVia] && [via_level $box] == $m4_level} {
+      dict lappend feet $net_name $box
+    } elseif {[$box isVia] && [via_level $box] == $m8_level - 1} {
+      dict lappend tops $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach jumper $sram_jumper_boxes {
+    if {[lindex $jumper 0] eq $net_name} {
+      dict lappend tops $net_name [lrange $jumper 1 end]
+    }
+  }
+}
+set bare {}
+set stripe_count 0
+foreach inst $macros {
+  foreach net_name {VDD VSS} {
+    foreach stripe [stripes_of $inst $net_name] {
+      incr stripe_count
+      lassign $stripe x0 y0 x1 y1
+      set fed 0
+      foreach foot [dict get $feet $net_name] {
+        if {![overlaps $foot $x0 $y0 $x1 $y1]} {
+          continue
+        }
+        foreach top [dict get $tops $net_name] {
+          if {[overlaps $foot {*}$top]} {
+            set fed 1
+            break
+          }
+        }
+        if {$fed} {
+          break
+        }
+      }
+      if {!$fed} {
+        lappend bare "[$inst getName] $net_name at [um $y0] um"
+      }
+    }
+  }
+}
+if {[llength $bare]} {
+  error "[llength $bare] of $stripe_count SRAM supply stripes have no stack up to M8 or a jumper, such as [join [lrange $bare 0 2] {, }]"
+}
+puts "SRAM stripes: $stripe_count, each with a stack up to M8 or a jumper"
+
 # FEED POINTS
 # Bump sites sit on a 50 um pitch for each net, alternating along x, and each
 # SRAM group gets a site of each net. A site is given as points on the M9 straps
@@ -270,7 +512,7 @@ proc site_points {net_name x y} {
   set half_pad [dbu [expr {$::bump_pad / 2.0}]]
   set step [dbu $::bump_point_step]
   set points {}
-  foreach vertical [lsort -unique [dict get $::straps M9]] {
+  foreach vertical $::straps {
     lassign $vertical strap_net x0 - x1 -
     set centre [expr {($x0 + $x1) / 2}]
     if {$strap_net eq $net_name && abs($centre - $x) <= $half_pad} {
@@ -333,6 +575,7 @@ foreach site $sites {
   dict set sources $net_name [concat [dict get $sources $net_name] [site_points $net_name $x $y]]
 }
 set stream [open [stage_dir pdn]/power_sources.toml w]
+puts $stream "# Feed points of the bump sites, written by flow/pdn.tcl"
 puts $stream "\[power\]"
 foreach net_name {VDD VSS} {
   puts $stream "sources.$net_name = \[\n  [join [dict get $sources $net_name] ",\n  "],\n\]"
@@ -341,5 +584,12 @@ close $stream
 puts "feed points: [llength [dict get $sources VDD]] VDD, [llength [dict get $sources VSS]] VSS at [llength $sites] sites"
 
 check_supplies [stage_dir pdn]
+
+# The router does not mend supply wires, so the grid must pass its checker alone.
+drt::check_drc -output_file [stage_dir pdn]/drc.rpt
+set violations [[$block findMarkerCategory DRC] getMarkerCount]
+if {$violations > 0} {
+  error "the power grid has $violations routing violations (see [stage_dir pdn]/drc.rpt)"
+}
 
 save_stage pdn

@@ -24,6 +24,7 @@ proc read_timing_libraries {} {
   foreach lib [concat $::slow_libs $::macro_slow_libs] {
     read_liberty $lib
   }
+  set_dont_use $::dont_use_cells
 }
 
 proc load_stage {stage} {

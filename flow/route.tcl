@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc_strict $func_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
-set_dont_use {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # LAYERS

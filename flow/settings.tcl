@@ -33,6 +33,10 @@ set macro_slow_libs [list $platform_dir/lib/NLDM/$sram_master.lib]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
+# CELLS
+# The synthesis list without its scan flops, which the layout swaps in and sizes.
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
 # FLOORPLAN
 set site_name asap7sc7p5t
 set core_utilization 0.48                 ;# cells and SRAMs over the core
@@ -46,6 +50,7 @@ set feedback_srams {u_feedback?*}
 set output_srams {u_output_buffer?*}
 set sram_west_gap 18.0                    ;# west edge to the first feedback SRAM
 set sram_channel 18.0                     ;# pin channel between facing SRAMs
+set sram_back_gap 0.108                   ;# two sites between the banks, over the M4 wide-metal spacing (0.072)
 set macro_halo 2.0
 set min_row_width 14.0
 set sram_orientations {R0 MY}             ;# MX and R180 would take the M4 pins off their tracks
@@ -73,12 +78,13 @@ set strap_width 1.6
 set m8_pitch 20.0                         ;# one VDD and one VSS strap each pitch
 set m9_pitch 9.984                        ;# longest stretch of rail between feeds, 156 M7 tracks
 set m8_offset 5.0
-set bridge_clearance 1.0                  ;# M8 to the other net's stacks over the SRAMs
+set bridge_clearance 0.08                 ;# M8 fill to the other net, the deck's spacing at 80 nm pad ends
 set jumper_layer M7
 set jumper_width 0.544
 set jumper_reach 2.5                      ;# past each edge of the strap that it crosses
 set jumper_landing 1.0                    ;# end of the jumper that takes the via to M9
 set jumper_overhang 0.09                  ;# past the last rail that it covers
+set jumper_feet 2                         ;# stacks that take each end of an SRAM jumper to M9
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0

@@ -375,6 +375,73 @@ proc check_supply {block} {
     [expr {[llength $rails] > 0 && $unfed == 0 && $worst <= $::rail_feed_limit + 1e-6}]
 }
 
+# SRAM STRIPE FEEDS
+# Every supply stripe of every SRAM needs a stack that reaches M8 or an M7 jumper
+# of its net, since the stripes are fed from above and not through the macro.
+proc check_sram_stripes {block} {
+  set feet {}
+  set tops {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box isVia] && [via_bottom $box] eq "M4"} {
+          dict lappend feet [$net getName] $shape
+        } elseif {([$box isVia] && [via_bottom $box] eq "M7") || (![$box isVia] && [[$box getTechLayer] getName] eq "M7")} {
+          dict lappend tops [$net getName] $shape
+        }
+      }
+    }
+  }
+  set stripes 0
+  set bare {}
+  foreach inst [macros $block] {
+    lassign [box_of $inst] ix0 iy0 ix1 iy1
+    set flip_x [expr {[$inst getOrient] in {MY R180}}]
+    set flip_y [expr {[$inst getOrient] in {MX R180}}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net_name [[$iterm getNet] getName]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set x0 [expr {$flip_x ? $ix1 - [$geometry xMax] : $ix0 + [$geometry xMin]}]
+          set x1 [expr {$flip_x ? $ix1 - [$geometry xMin] : $ix0 + [$geometry xMax]}]
+          set y0 [expr {$flip_y ? $iy1 - [$geometry yMax] : $iy0 + [$geometry yMin]}]
+          set y1 [expr {$flip_y ? $iy1 - [$geometry yMin] : $iy0 + [$geometry yMax]}]
+          incr stripes
+          set fed 0
+          foreach foot [expr {[dict exists $feet $net_name] ? [dict get $feet $net_name] : {}}] {
+            lassign $foot fx0 fy0 fx1 fy1
+            if {$fx0 >= $x1 || $fx1 <= $x0 || $fy0 >= $y1 || $fy1 <= $y0} {
+              continue
+            }
+            foreach top [expr {[dict exists $tops $net_name] ? [dict get $tops $net_name] : {}}] {
+              lassign $top tx0 ty0 tx1 ty1
+              if {$tx0 < $fx1 && $tx1 > $fx0 && $ty0 < $fy1 && $ty1 > $fy0} {
+                set fed 1
+                break
+              }
+            }
+            if {$fed} {
+              break
+            }
+          }
+          if {!$fed} {
+            lappend bare [format "%s/%s at %.3f um" [$inst getName] [[$iterm getMTerm] getName] [um $block $y0]]
+          }
+        }
+      }
+    }
+  }
+  result sram_stripes [format "%d supply stripes, %d without a stack%s" $stripes [llength $bare] \
+    [expr {[llength $bare] ? ", such as [join [lrange $bare 0 1] {, }]" : ""}]] [expr {$stripes > 0 && ![llength $bare]}]
+}
+
 # TAPS BESIDE THE SRAMS
 # A cell needs a tap within the limit along each of its two wells. A tap in the
 # same row ties both, one in the row above or below only the well it shares.
@@ -456,7 +523,7 @@ proc scan_successor {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list $inst ""]
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend pending [$output getNet]
@@ -603,6 +670,7 @@ set status [catch {
   check_macros $placed
   check_pins $placed
   check_supply $placed
+  check_sram_stripes $placed
   check_taps $placed
   check_chains $placed
   check_sites $placed $sites_file

@@ -1,5 +1,6 @@
-include = "signoff/hawthorn_nse.limits.toml"
+include = ["signoff/hawthorn_nse.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/hawthorn_nse/synth/hawthorn_nse.v"
@@ -17,3 +18,25 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin sampled by the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer stages are scan flops on a chain, and rst_n feeds only the first stage"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/hawthorn_nse/pdn/power_sources.toml"
