@@ -281,7 +281,7 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def $(GDS)
 # CONTINUOUS INTEGRATION
 # Every part fails the run on its first failure, and build/ci/times.txt keeps how long each took.
 # Mutants join the function checks once the bench passes, and coverage at RTL freeze.
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # timed(part, command)
 define timed

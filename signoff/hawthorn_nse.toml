@@ -40,3 +40,8 @@ reason = "in shift mode the synchronizer stages are scan flops on a chain, and r
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/hawthorn_nse/pdn/power_sources.toml"
+
+[[coverage.exclude]]
+module = "nse_sequencer"
+text = ["default: program_step = step(COMMIT, F0, F0);"]
+reason = "the program counter counts from 0 to PROGRAM_END (92) and then returns to 0 or SOLVE_START, so no address above 92 reaches the program table"

@@ -89,6 +89,7 @@ module hawthorn_nse_tb;
 
   int     out_beat = 0;
   int     tones_out = 0;
+  longint tone_done_edge = -1;       // last output beat of the latest tone
   int     geometry_checked = 0;
   real    geometry_worst = 0.0;     // largest leak over its bound
   int     headers_seen = 0;
@@ -308,6 +309,7 @@ module hawthorn_nse_tb;
     if (out_beat == 9) begin
       out_beat = 0;
       tones_out++;
+      tone_done_edge = edge_count;
       if (measuring)
         tone_done_edges.push_back(edge_count);
       check_geometry(tone);
@@ -818,6 +820,7 @@ module hawthorn_nse_tb;
   // Reset in mid-packet on the ingest, mid-tone in the solver and mid-packet on the output
   task automatic test_reset();
     nse_tone tone;
+    packet_t packet;
     int number = 0;
     longint start;
 
@@ -889,13 +892,32 @@ module hawthorn_nse_tb;
     end
     wait_drained(loaded_budget(6), "after a reset on the output");
 
+    // Mid-packet on the ingest with only the last beat of a full tone outstanding
+    push_packet(config_packet(40'd1 << 28, random_amplitudes(), 1'b0, 0, 0));
+    tone = make_tone(number++, 4'hf, 4'hf, 1'b1, 1'b1);
+    packet = tone_packet(tone, 0, 0);
+    packet[16].delay = 1000;
+    push_packet(packet);
+    start = edge_count;
+    while (in_packet_beats != 16) begin
+      @(negedge clk);
+      if (edge_count - start > 1000)
+        fail("the full tone's packet never reached its last beat");
+    end
+    apply_reset(5);
+    for (int index = 0; index < 3; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), index == 2, 1'b1);
+      push_packet(tone_packet(tone, 0, 0));
+    end
+    wait_drained(loaded_budget(4), "after a reset before the last beat");
+
     // Idle, with the minimum low time
     apply_reset(4);
     tone = make_tone(number++, 4'hf, 4'hf, 1'b1, 1'b0);
     push_packet(tone_packet(tone, 0, 0));
     wait_drained(loaded_budget(2), "after an idle reset");
-    if (resets_seen != 5)
-      fail($sformatf("%0d resets seen, not 5", resets_seen));
+    if (resets_seen != 6)
+      fail($sformatf("%0d resets seen, not 6", resets_seen));
   endtask
 
   // Sparse tones back to back at the full input rate, then in short soundings under back-pressure
@@ -1057,6 +1079,11 @@ module hawthorn_nse_tb;
     int headers;
     int target;
     longint header_edge;
+    longint first_done;
+    longint interval;
+    longint previous_interval = -1;
+    longint largest_step = 0;
+    int     step_delay = -1;
 
     ready_mode = READY_HIGH;
     for (int delay = 0; delay <= 400; delay += step) begin
@@ -1081,8 +1108,24 @@ module hawthorn_nse_tb;
         if (edge_count > header_edge + 2 * tone_budget)
           fail($sformatf("the last tone of a sounding took over %0d cycles, delay %0d", 2 * tone_budget, delay));
       end
+      first_done = tone_done_edge;
       wait_drained(loaded_budget(2), $sformatf("drain, delay %0d", delay));
+
+      interval = tone_done_edge - first_done;
+      if (previous_interval >= 0 && interval - previous_interval > largest_step) begin
+        largest_step = interval - previous_interval;
+        step_delay = delay;
+      end
+      previous_interval = interval;
     end
+
+    // A next tone that is ready at the preload sample has its eight foreign words written during the current
+    // tone's own sweep, and one that misses the sample by a cycle loads all sixteen words after the current tone
+    // through the single write port, so some one-cycle step of the sweep must lengthen the interval by 8 or more.
+    $display("INFO largest interval step %0d cycles, at delay %0d", largest_step, step_delay);
+    if (step == 1 && largest_step < 8)
+      fail($sformatf("no one-cycle step of the next tone lengthened its interval by 8 cycles (largest %0d)",
+                     largest_step));
   endtask
 
   // Random traffic, back-pressure and resets at random points
