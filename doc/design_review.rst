@@ -72,7 +72,7 @@ Findings on the plan
    * - 11
      - The size estimate left out the 576 pass-through flops, the per-tone information arrays and about 4,000 hold buffers at the SRAM inputs. It gave 5,700 flops and 50,000 cells where about 7,500 flops and 53,000 to 57,000 cells are likely.
      - moderate
-     - Counts corrected, scan chains of about 470 flops, and the outline derived from the first synthesis.
+     - Counts corrected and the outline derived from the first synthesis. The first synthesis counted 11,787 registers, so the 16 chains hold 736 or 737 flops.
      - cell and flop counts of the first synthesis in the run table, planned
    * - 12
      - An update issued at cycle t writes the register file at t+4, and a load issued at t+2 reached the write port at t+4 as well. That happens on each tone, because loads overlap the own sweep.

@@ -489,7 +489,7 @@ In both cases the first real packet after the no-op is read as a packet, and the
 Scan
 ----
 
-Full scan has 16 chains of about 470 flops, stitched by location from north to south.
+Full scan has 16 chains of 736 or 737 flops, stitched by location from north to south.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 In shift mode ``clk`` runs at 4 ns and ``scan_en`` is high, which selects shift on all scan flops and opens all clock gates.
 ``scan_en`` must be low in functional mode.
