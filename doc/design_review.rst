@@ -5,7 +5,7 @@ The design review works concrete cases through the plan before design work start
 Each fault below has its fix, which the specification now carries, and the test or run that covers it.
 
 Bench runs are named by their test plusarg (``test=workload``), and flow runs by their make target or check.
-A cover marked planned does not exist in the repository yet.
+Figures name the run or commit that gave them.
 
 Findings on the plan
 --------------------
@@ -23,67 +23,67 @@ Findings on the plan
      - Output banks were sent only when full. The last 26 tones of a 250-tone channel (7 x 32 + 26) waited for the next sounding, and a one-tone sounding gave no output at all, so ``channel_cycles`` could not be printed.
      - serious
      - The two output SRAMs form a 64-tone buffer, and each tone is sent as soon as its words and status are written (specification, Output buffer).
-     - ``test=soundings`` with soundings of 1, 31, 32, 33 and 250 tones, and ``channel_cycles`` in ``test=workload``, both planned
+     - ``test=soundings`` with soundings of 1, 31, 32 and 33 tones, and the 250-tone channel of ``test=workload`` (``channel_cycles`` 66,075 at commit e8a01f6)
    * - 2
      - With output sent a bank at a time, the port saw gaps of about 9,500 cycles between tones while the mean rate met 384, so ``tone_cycles`` measured bank gaps instead of tone time.
      - serious
      - Tones are sent one at a time (finding 1). ``tone_cycles`` is the largest interval between the last output beats of successive tones from the second on, with the sink always ready and the ingest never starved (specification, Throughput).
-     - ``test=workload`` against the goal ``bench_tone_cycles`` of at most 384, planned
+     - ``test=workload`` against the goal ``bench_tone_cycles`` of at most 384 (262 at commit e8a01f6)
    * - 3
      - The configuration was held per bank. One configuration packet ahead of a 250-tone sounding reached bank 0 only, so the 122 tones of bank 1 were solved with reset values, and a packet after tone 5 of a bank also changed tones 0 to 4.
      - serious
      - The ingest keeps one current configuration in stream order, a bank copies it at its first tone, and a configuration packet closes an open bank that holds tones (specification, Configuration order).
-     - ``test=config`` with configuration before a sounding, in mid-bank and at a bank boundary, checked against the model applying it in stream order, planned
+     - ``test=config`` with configuration before a sounding, in mid-bank and at a bank boundary, checked against the model applying it in stream order
    * - 4
      - The kit's scan flops have no reset pin, so asynchronous assertion cannot be built. With a synchronous reset, ``s_axis_tready`` stayed high through the synchronizer and fan-out delay, beats were taken at the edge at which the ingest was reset, and ``m_axis_tvalid`` offered beats from logic in reset.
      - serious
      - Reset is synchronous throughout. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge A+3 to edge B+3, ``rst_n`` must stay low for at least 4 cycles, and a cut packet is discarded by a stated rule (specification, Reset).
-     - ``test=reset`` with reset in mid-packet on the ingest, in mid-tone and mid-packet on the output, and a transfer at the first edge after reset ends, planned
+     - ``test=reset`` with reset in mid-packet on the ingest, in mid-tone and mid-packet on the output, and a transfer offered in the first cycle after reset ends
    * - 5
      - At 2 lanes only bits [63:0] entered a lane, so elements 2, 3, 6 and 7 were not used. At 3 lanes a cycle needed two words from one read port.
      - serious at ``LANES`` = 2
      - ``LANES`` is 4 or 2. At 2, lane L owns elements 2L and 2L+1, each word is held two cycles and results are gathered into whole words. Three lanes would run at the 2-lane rate and are not built (specification, Sizing parameter).
-     - the bench runs on a build with ``LANES`` = 2, against the 640-cycle budget, planned
+     - ``scripts/bench_lanes2.sh``, all twelve runs on a 2-lane copy of the RTL (tone_cycles 369 against 640)
    * - 6
      - Channels of 10 um with 2 um halos left 6 um rows beside the SRAMs, and such rows get no taps, so the read-data registers and about 1,400 hold buffers broke the tap rule. The stage-1 slot had no row, the output stream had no room under its SRAMs, and stage 2 needed a 78 um column where 60 um was free.
      - serious
      - Every slot beside an SRAM that holds cells is at least 18 um wide, both pass-through columns are folded in two, and the output stream sits above its SRAMs (specification, Floorplan).
-     - tap distance of each row in ``scripts/check_floorplan`` after the floorplan, and ``signoff run --early`` on the placed design, both planned
+     - tap distance of the rows beside the SRAMs in ``scripts/check_floorplan.tcl`` and ``signoff run --early`` on the stitched layout, both in ``make ci``, and sign-off's placement check
    * - 7
      - 128 slices across the 155 um datapath band give 1.21 um a bit, less than the 1.35 um of an SDFHx1, so legalizing the scripted sites would move flops several um, against the 1 um rule.
      - serious
      - Two bits to each slice column, about 2.4 um (specification, Floorplan).
-     - the scripted-site distance report after detailed placement and after routing, planned
+     - the scripted-site item of ``scripts/check_floorplan.tcl`` after detailed placement and after routing (largest distance 0.000 um)
    * - 8
      - With f0 = (0.6, 0.8) and s0 = (0.99, -0.99), the update s0 - c q0 = (1.109, -0.832) saturated and left a null of -26 dB where exact arithmetic gives -115 dB. The bit-exact model saturates in the same way, so the comparison alone could not see it.
      - serious
      - Input vectors are unit-norm columns. An energy above 1.0 sets the tone's energy flag and the tone is solved with saturation. The bench also checks the output geometry of each unit-norm tone.
-     - ``test=overflow`` with this tone as a directed case (flag set), and the geometry check in all runs with unit-norm tones, planned
+     - ``test=overflow`` with this tone as a directed case (flag set), and the geometry check in all runs with unit-norm tones
    * - 9
      - A tone with one foreign and one own vector arrives in 5 beats but needs 8 writes in each SRAM, so the next tone's header and words met the zero fill on one SRAM port.
      - serious
      - The ingest holds ``s_axis_tready`` low while it writes the zero fill (specification, Feedback banks).
-     - ``test=sparse`` with back-to-back sparse tones at the full input rate, planned
+     - ``test=sparse`` with back-to-back sparse tones at the full input rate
    * - 10
      - About 1.6 W/mm2 fed from bumps 50 um apart gives about 2.8 to 2.9% drop on ASAP7 before the rails and the SRAM supply pins are counted, against the 3% limit.
      - serious
      - Straps of about 1.6 um on M8 and M9, a via stack at least every 10 um along each rail, each bump site as points over a 16 um pad footprint and a site over each SRAM group. The grid is sized at the floorplan.
-     - the ``ir`` check of sign-off at the first full run, with the drop by rail in the run record, planned
+     - the ``ir`` check of sign-off, @IR@
    * - 11
      - The size estimate left out the 576 pass-through flops, the per-tone information arrays and about 4,000 hold buffers at the SRAM inputs. It gave 5,700 flops and 50,000 cells where about 7,500 flops and 53,000 to 57,000 cells are likely.
      - moderate
      - Counts corrected and the outline derived from the first synthesis. The first synthesis counted 11,787 registers, so the 16 chains hold 736 or 737 flops.
-     - cell and flop counts of the first synthesis in the run table, planned
+     - cell and flop counts of the first synthesis in ``runs/runs.csv`` and ``runs/synth_trial.rst``
    * - 12
      - An update issued at cycle t writes the register file at t+4, and a load issued at t+2 reached the write port at t+4 as well. That happens on each tone, because loads overlap the own sweep.
      - moderate
      - Every writer reaches the write port at the same latency after issue, so in-order single issue never presents two writes in one cycle. An RTL assertion flags a second write (specification, Lanes and schedule).
-     - the assertion in all bench runs, planned
+     - the assertion in all bench runs
    * - 13
      - The logic budget of about 780 ps a stage left out the 5% data derate. With 100 ps clock-to-output, 30 ps setup, 28 ps uncertainty and 20 ps of clock OCV, a stage has about 725 ps.
      - moderate
      - Budget restated as 725 ps. The complex multiply is checked against two stages at the trial synthesis.
-     - slow-corner timing after placement within 5% of the period, planned
+     - slow-corner setup after detailed placement +43.5 ps with ideal clocks, and after routing @SETUP@
 
 Second reading of the plan
 --------------------------
@@ -103,15 +103,15 @@ Each of them held for the plan.
    * - 14
      - The plan preloads the next tone during the current one but says nothing for the case in which no next tone is ready. The sequencer could then hang after the last tone of a sounding or solve the next tone with stale words, and a bank that closes between two preloads could give a tone two old and two new foreign vectors.
      - serious
-     - Whether the next tone is ready is sampled once, before the first preload. If it is not, no word is preloaded, and the next tone loads all of its words before its first energy operation (specification, Preload of the next tone).
-     - ``test=lastpreload`` sweeping the arrival of the next sounding across the preload window, planned
+     - Whether the next tone is ready is sampled once, where the first of its foreign words would be preloaded. If it is not, no word is preloaded, and the next tone loads all of its words before its first energy operation (specification, Preload of the next tone).
+     - ``test=drain``, which sweeps the arrival of the next sounding over 0 to 400 cycles after the last tone's header, bounds the last tone's time and checks that a missed preload costs the reload
    * - 15
      - A reset in mid-packet loses the framing at both streams. Taking the next beat as a header corrupts a tone, discarding up to TLAST after a reset between packets swallows a whole packet (a configuration among them), and a sink that holds part of a cut output packet joins it to the next one.
      - serious
      - After each reset the ingest discards through the first TLAST, and the source sends a one-beat no-op configuration packet before its next packet. Each output packet starts with the status beat, marked by ``m_axis_tuser`` = 1, which restarts the sink's packet (specification, Reset and Output interface).
-     - ``test=reset``, planned
+     - ``test=reset`` and ``test=stress``
    * - 16
      - The M8 straps run parallel to the M1 and M2 rails, and a 1.6 um strap covers rails of both nets. A rail under a strap of the opposite net then has no room for a via stack.
      - serious
-     - open: settled in the power grid, see runs/
-     - open: settled in the power grid, see runs/
+     - Under each M9 strap a short M7 jumper takes the covered rails to M9 beyond both edges of the M8 strap, and over the SRAMs the M8 strap becomes a bridge whose other-net stacks stop at M7 (``runs/power_grid_m8.rst``). The case was seen on a built grid, with 315 VDD and 316 VSS rail pieces unfed.
+     - the rail-feed and SRAM-stripe items of ``scripts/check_floorplan.tcl`` (every rail fed within 10 um), the power grid stage's own checks, and sign-off's grid and routing checks

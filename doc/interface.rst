@@ -144,6 +144,7 @@ An output marked "none" is a data output with no reset, and its value then has n
      - scan chain outputs, driven low until the chains are stitched
 
 The stream and sample-bus outputs are driven by registers, and no path runs from an input port to an output port without a register.
+Every input lands in a register, with one exception. ``m_axis_tready`` drives the load enables of the output register and its skid buffer directly, because a sink's ready must take effect at the same edge under AXI4-Stream, so it fans out to about 400 register pins through a buffer tree.
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` carry meaning only while ``m_axis_tvalid`` is high.
 
 Port timing

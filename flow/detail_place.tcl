@@ -8,6 +8,29 @@ source $rc_script
 set_routing_layers -signal $signal_layers
 check_constraints $reports/check_setup.rpt
 
+# PORT BUFFERS
+# Every port but the clock meets a buffer, so the budget's driver and load see one
+# cell. The scripted registers are dont-touch, so those on a port net are released
+# for the buffering and held again after it.
+set released {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  }
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach inst [lsort -unique $released] {
+  $inst setDoNotTouch 1
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

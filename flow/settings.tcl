@@ -37,6 +37,8 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 # The synthesis list without its scan flops, which the layout swaps in and sizes.
 set dont_use_cells {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
+set port_buffer_cell BUFx4f_ASAP7_75t_R      ;# the budgets' driver is a BUFx4
+
 # FLOORPLAN
 set site_name asap7sc7p5t
 set core_utilization 0.48                 ;# cells and SRAMs over the core

@@ -31,12 +31,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an outside pin sampled by the two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages are scan flops on a chain, and rst_n feeds only the first stage"
-
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/hawthorn_nse/pdn/power_sources.toml"
