@@ -1,4 +1,4 @@
-// Stimulus, packet and geometry helpers for the Hawthorn-NSE testbench.
+// Stimulus, packet and geometry functions for the Hawthorn-NSE testbench.
 package nse_tb_pkg;
 
   import nse_ref_model_pkg::*;
