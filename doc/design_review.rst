@@ -68,7 +68,7 @@ Findings on the plan
      - About 1.6 W/mm2 fed from bumps 50 um apart gives about 2.8 to 2.9% drop on ASAP7 before the rails and the SRAM supply pins are counted, against the 3% limit.
      - serious
      - Straps of about 1.6 um on M8 and M9, a via stack at least every 10 um along each rail, each bump site as points over a 16 um pad footprint and a site over each SRAM group. The grid is sized at the floorplan.
-     - the ``ir`` check of sign-off, @IR@
+     - the ``ir`` check of sign-off, 2.08% on VDD and 1.60% on VSS in run ``record_fd8d4c9`` (``runs/release_fd8d4c9.rst``)
    * - 11
      - The size estimate left out the 576 pass-through flops, the per-tone information arrays and about 4,000 hold buffers at the SRAM inputs. It gave 5,700 flops and 50,000 cells where about 7,500 flops and 53,000 to 57,000 cells are likely.
      - moderate
@@ -83,7 +83,7 @@ Findings on the plan
      - The logic budget of about 780 ps a stage left out the 5% data derate. With 100 ps clock-to-output, 30 ps setup, 28 ps uncertainty and 20 ps of clock OCV, a stage has about 725 ps.
      - moderate
      - Budget restated as 725 ps. The complex multiply is checked against two stages at the trial synthesis.
-     - slow-corner setup after detailed placement +43.5 ps with ideal clocks, and after routing @SETUP@
+     - slow-corner setup after detailed placement +43.5 ps with ideal clocks, and after routing +40.0 ps in run ``record_fd8d4c9``
 
 Second reading of the plan
 --------------------------

@@ -9,3 +9,7 @@ synth_5071238d_lanes2,working tree (RTL 5071238d),synth,-0.141,-20.219,not timed
 place_5071238d_lanes4,working tree (RTL 5071238d),detail_place,0.021,0.000,-0.007,,,,60434,"LANES 4; 55581 logic cells and 4853 taps and end caps; SLVT 11.9%; ideal clocks, hold misses at the sample bus inputs; 16 chains of 736 to 737; runs/synth_trial.rst"
 place_5071238d_lanes2,working tree (RTL 5071238d),detail_place,0.047,0.000,-0.007,,,,50343,"LANES 2; 45634 logic cells and 4709 taps and end caps; SLVT 9.0%; ideal clocks, hold misses at the sample bus inputs; 16 chains of 681 to 682; runs/synth_trial.rst"
 synth_cc05c60f_lanes4,working tree (RTL cc05c60f),synth,-0.122,-18.049,not timed,,,7615.2,50844,"LANES 4, make synth; 11787 registers; SLVT 10.2%; layout estimate meets with 3 ps; equal to the RTL"
+place_59c40f2,59c40f2,detail_place,0.0435,0.000,not timed,,,,56287,"first flow on the real netlist; ideal clocks; 4,236 scripted registers on their sites; SLVT 13.5%; floorplan check 20 of 20"
+route_59c40f2,59c40f2,route,0.0125,0.000,0.0144,0,102,,55162,"first tree and route; 102 router violations all on VDD/VSS (M7 Rect Only, M8 Min Step and spacing); runs/route_power_grid.rst"
+release_8fba7c9,8fba7c9,signoff,0.02362,0.000,0.007214,0,0,9323.6,60364,"make signoff from a clean clone; SIGNOFF FAIL on crossings (shift entry for rst_n matched nothing), electrical (9 ports without a buffer) and record (no runs/signoff.csv); IR 1.70% VDD, 1.77% VSS; power 65.2 mW; runs/release_fd8d4c9.rst"
+record_fd8d4c9,fd8d4c9,signoff,0.040025,0.000,0.0109,0,0,9353.9,60650,"make signoff layout from a clean clone, whole sign-off with --record: SIGNOFF PASS, 29 checks; IR 2.08% VDD, 1.60% VSS; power 65.4 mW; own checks all pass; runs/release_fd8d4c9.rst"
