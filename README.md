@@ -32,7 +32,7 @@ The run gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels and fau
 The block is signed off at these targets.
 One figure of the requirements is not met: the layout has 60,650 placed cells against about 50,000, because the per-tone information arrays need 4,160 flops and 4 lanes are needed for the tone and channel budgets (doc/specification.rst, RTL freeze).
 It stands in signoff/pending.
-Power on the workload is 65.4 mW, of which 35.9 mW is the SRAMs' 3 mW each as the specification sets it, so power and drop are estimates, as is every path through an SRAM, whose timing view is typical only.
+Power on the workload is 65.4 mW, of which 35.9 mW is the SRAMs (their Liberty figures plus the 3 mW each that the specification sets for IR), so power and drop are estimates, as is every path through an SRAM, whose timing view is typical only.
 
 ## Building and testing
 
