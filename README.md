@@ -30,8 +30,9 @@ The figures come from the sign-off run ``record_fd8d4c9`` on the layout that ``m
 
 The run gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels and faults do not apply), and the project's own checks all passed: the scan shift through all 16 chains of the routed netlist, the four-state reset check, the SLVT share, the floorplan checks after placement and after routing, and the clock tree check (skew 17.1, 14.8 and 15.4 ps at SS, TT and FF).
 The block is signed off at these targets.
-One figure of the requirements is not met: the layout has 60,650 placed cells against about 50,000, because the per-tone information arrays need 4,160 flops and 4 lanes are needed for the tone and channel budgets (doc/specification.rst, RTL freeze).
-It stands in signoff/pending.
+One figure of the requirements is not met: the layout has 60,650 placed cells against about 50,000.
+The per-tone information arrays need 4,160 flops, and the block was frozen at 4 lanes before the 2-lane build was measured at 369 cycles a tone and 92,821 a channel, within the limits and nearer 50,000 cells (doc/specification.rst, RTL freeze).
+A 2-lane build is the open change, and the miss stands in signoff/pending.
 Power on the workload is 65.4 mW, of which 35.9 mW is the SRAMs (their Liberty figures plus the 3 mW each that the specification sets for IR), so power and drop are estimates, as is every path through an SRAM, whose timing view is typical only.
 
 ## Building and testing
