@@ -83,7 +83,7 @@ Findings on the plan
      - The logic budget of about 780 ps a stage left out the 5% data derate. With 100 ps clock-to-output, 30 ps setup, 28 ps uncertainty and 20 ps of clock OCV, a stage has about 725 ps.
      - moderate
      - Budget restated as 725 ps. The complex multiply is checked against two stages at the trial synthesis.
-     - slow-corner setup after detailed placement +43.5 ps with ideal clocks, and after routing +40.0 ps in run ``record_fd8d4c9``
+     - slow-corner setup after detailed placement +43.5 ps with ideal clocks (run ``place_59c40f2``), and after routing +40.0 ps in run ``record_fd8d4c9``
 
 Second reading of the plan
 --------------------------

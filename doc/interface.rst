@@ -447,8 +447,8 @@ The workload run of the testbench sends full tones with ``m_axis_tready`` held h
 The sign-off goals ``bench_tone_cycles`` and ``bench_channel_cycles`` take these two figures.
 
 The solver starts when the first bank closes, after 32 tones of 17 beats (544 cycles).
-With 250 tones at 384 cycles (96,000), we expect the channel to take about 96,600 cycles, about 9% inside the limit.
-At ``LANES`` = 2 the same count gives about 160,500 cycles (151 us).
+At the budget of 384 cycles a tone (96,000 for 250 tones) the channel stays below about 96,600 cycles, 9% inside the limit, and the workload run measured 66,075 (run ``record_fd8d4c9``).
+At ``LANES`` = 2 the 640-cycle budget alone would allow about 160,500 cycles, above the limit, and the 2-lane build measured 92,821 (``scripts/bench_lanes2.sh``).
 
 Pass-through
 ------------
