@@ -1,6 +1,6 @@
 // Top level of the Hawthorn-NSE null-steering solver.
 module hawthorn_nse #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

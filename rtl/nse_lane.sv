@@ -1,6 +1,6 @@
 // Complex multiply-accumulate lane for one element of every register-file word.
 module nse_lane #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   localparam int SLICE = 128 / LANES,                  // register-file bits owned by the lane
   localparam int ACCUMULATOR_WIDTH = 33 + $clog2(8 / LANES)
 ) (

@@ -1,6 +1,6 @@
 // Cross-lane sum of the accumulators and the narrowing of projection coefficients.
 module nse_reduction #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   localparam int ACCUMULATOR_WIDTH = 33 + $clog2(8 / LANES)
 ) (
   input  logic                                    clk,

@@ -1,6 +1,6 @@
 // In-order issue of the fixed solve program, with its scoreboard, control pipeline and tone status.
 module nse_sequencer #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,

@@ -1,6 +1,6 @@
 // Solver core with the register file, multiply-accumulate lanes, reduction, normalization unit and sequencer.
 module nse_solver #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst,

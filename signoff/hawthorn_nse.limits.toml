@@ -83,3 +83,10 @@ max = 384
 [[goal]]
 figure = "bench_channel_cycles"
 max = 106044
+
+# OUTLINE
+# Two-lane build at 48% starting utilization and about 1.4:1, frozen with the RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 31000
+max = 32500
