@@ -37,11 +37,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # RTL
-set rtl_options [list -top $top]
-if {[info exists env(LANES)] && $env(LANES) ne ""} {
-    lappend rtl_options -parameter LANES=$env(LANES)
-}
-read_rtl {*}$rtl_options {*}$env(RTL_FILES)
+read_rtl -top $top {*}$env(RTL_FILES)
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SDC)

@@ -23,12 +23,12 @@ endef
 
 # SYNTHESIS
 # The netlist, the reports and the equivalence job all come from one gatesyn run of tools/synth.tcl.
-SYNTH_OPTIONS = top=$(TOP) lanes=$(LANES) $(SYNTH_VERSION)
+SYNTH_OPTIONS = top=$(TOP) $(SYNTH_VERSION)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)/equiv $(SYNTH_DIR)/reports
-	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC=$(SDC) RTL_FILES="$(RTL_FILES)" \
+	TOP=$(TOP) THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC=$(SDC) RTL_FILES="$(RTL_FILES)" \
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@
 
@@ -58,7 +58,7 @@ $(PLACED_EQUIV_DIR)/in/$(TOP).v: $(BUILD_DIR)/$(PLACED_STAGE)/$(TOP).odb $(NETLI
 
 $(PLACED_EQUIV_DIR)/in/reference.v: design.json $(RTL_FILES)
 	@mkdir -p $(@D)
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBRARIES)) $(if $(LANES),-G LANES=$(LANES)) \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBRARIES)) \
 	  --remove-port scan_out --findings $(@D)/reference.findings -o $@ $(RTL_FILES) 2>&1 | tee $(PLACED_EQUIV_DIR)/reference.log
 	@test -s $@
 
