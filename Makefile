@@ -6,7 +6,6 @@ SHELL := bash
 TOP := hawthorn_nse
 BUILD_DIR := build/$(TOP)
 THREADS ?= 8
-LANES ?=
 SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 PYTHON_EXE ?= python3
@@ -28,7 +27,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := place
 
 .PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) eco final gds views handoff picture
-.PHONY: bench bench-lanes2 scan-sim xcheck vt-share floorplan-check sites-check clock-check
+.PHONY: bench scan-sim xcheck vt-share floorplan-check sites-check clock-check
 .PHONY: signoff signoff-run clean FORCE
 .PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
 
@@ -96,7 +95,7 @@ ECO_SPEFS := $(strip $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
 
 eco: $(ECO_DIR)/$(TOP).odb
 
-$(ECO_DIR)/inputs.sha256: $(BUILD_DIR)/route/$(TOP).odb $(if $(ECO_SPEFS),$(ECO_SPEFS) flow/eco.tcl $(LAYOUT_INPUTS)) FORCE
+$(ECO_DIR)/inputs.sha256: $(BUILD_DIR)/route/$(TOP).odb $(if $(ECO_SPEFS),$(ECO_SPEFS) flow/eco.tcl flow/finish.tcl $(LAYOUT_INPUTS)) FORCE
 	$(call stamp,$(filter-out FORCE,$^),slow=$(ECO_SPEF_SLOW) fast=$(ECO_SPEF_FAST) \
 	  $(if $(ECO_SPEFS),threads=$(THREADS) $(PNR_VERSION)))
 
@@ -124,7 +123,8 @@ FINAL_INPUT := $(BUILD_DIR)/final_input
 
 final: $(FINAL_DIR)/$(TOP).odb
 
-$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb $(BUILD_DIR)/pdn/power_sources.toml flow/final.tcl $(LAYOUT_INPUTS) FORCE
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb $(BUILD_DIR)/pdn/power_sources.toml flow/final.tcl flow/finish.tcl \
+  $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
@@ -211,9 +211,6 @@ $(PICTURE_DIR)/$(TOP).png: $(PICTURE_DIR)/inputs.sha256
 # BENCH
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_bench -j $(THREADS)
-
-bench-lanes2:
-	bash scripts/bench_lanes2.sh
 
 # SCAN SHIFT AND RESET CHECKS
 # The simulator's rules for both are in tools/tools.mk.

@@ -89,7 +89,7 @@ proc place_register {inst x y} {
 
 # DATAPATH BAND
 # The register file spans the band below the feedback group, two bits to a
-# slice column, and the lanes stand under it, lane L under its own 32 bits.
+# slice column, and the lanes stand under it, lane L under its own 64 bits.
 set feedback_bottom {}
 set output_west {}
 foreach inst [$block getInsts] {
@@ -123,8 +123,11 @@ foreach inst [registers_matching $regfile_registers] {
 set lane_top [expr {$strip_top - $regfile_bits_per_column * $words * $row_height}]
 
 # LANES
-# Each register of a lane fills pairs of rows across the lane's columns, in
-# pipeline order from the register file down.
+# Each register of a lane fills pairs of rows, one element wide, in pipeline
+# order from the register file down. A lane takes its two elements from both
+# quarters of its half of the strip, so its registers stand at the middle of
+# that half, and the columns left at the inner edges of the two lanes hold the
+# reduction, normalization and sequencer logic.
 set lanes {}
 foreach inst [registers_matching $lane_registers] {
   set plain [string map {\\ {}} [$inst getName]]
@@ -134,6 +137,8 @@ foreach inst [registers_matching $lane_registers] {
   dict lappend lanes $lane [list $register $inst]
 }
 set lane_columns [expr {$columns / [dict size $lanes]}]
+set element_columns [expr {32 / $regfile_bits_per_column}]
+set lane_margin [expr {($lane_columns - $element_columns) / 2}]
 
 # The first index of a lane register is its lane, and a second one its bit.
 proc lane_bit {inst} {
@@ -166,11 +171,11 @@ dict for {lane members} $lanes {
     }
     foreach inst [dict get $registers $register] {
       set bit [lane_bit $inst]
-      set column [expr {$lane * $lane_columns + ($bit / 2) % $lane_columns}]
-      set offset [expr {$row + 2 * ($bit / (2 * $lane_columns)) + $bit % 2}]
+      set column [expr {$lane * $lane_columns + $lane_margin + ($bit / 2) % $element_columns}]
+      set offset [expr {$row + 2 * ($bit / (2 * $element_columns)) + $bit % 2}]
       place_register $inst [expr {$strip_left + $column * $pitch}] [expr {$lane_top - ($offset + 1) * $row_height}]
     }
-    incr row [expr {2 * (($width + 2 * $lane_columns - 1) / (2 * $lane_columns))}]
+    incr row [expr {2 * (($width + 2 * $element_columns - 1) / (2 * $element_columns))}]
   }
 }
 

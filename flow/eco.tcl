@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/procs.tcl
+source $flow_dir/finish.tcl
 
 set_thread_count $threads
 set reports [stage_dir eco]
@@ -43,8 +44,7 @@ set hold_slack [sta::worst_slack -min]
 puts [format "ECO: setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts "ECO: nothing to repair"
-    save_stage eco
-    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
+    save_routed_stage eco
     exit
 }
 
@@ -119,39 +119,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set antenna_count [check_antennas -report_file $reports/antenna.rpt]
-
-# FILL
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-connect_supplies
-
-# CHECKS
-check_placement -verbose -report_file_name $reports/check_placement.rpt
-check_supplies $reports 1
-drt::check_drc -output_file $reports/drc.rpt
-set violations [[$block findMarkerCategory DRC] getMarkerCount]
-puts "ECO checks: $violations routing violations, $antenna_count antenna violations"
-if {$violations > 0 || $antenna_count > 0} {
-    error "the layout after the ECO has $violations routing and $antenna_count antenna violations"
-}
-
-# OUTPUT
-# Written ahead of extraction, which drops the router's patches from the database.
-save_stage eco
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports/$design.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $reports/$design.spef
-}
-report_worst_slack -max > $reports/slack.rpt
-report_tns -max >> $reports/slack.rpt
-report_worst_slack -min >> $reports/slack.rpt
-report_tns -min >> $reports/slack.rpt
-foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay min_max -format slack_only >> $reports/slack.rpt
-}
-report_check_types -violators -max_slew -max_capacitance -max_fanout -digits 1 > $reports/violators.rpt
+fill_and_check $reports ECO
+save_routed_stage eco
+report_extracted_timing $reports

@@ -10,17 +10,69 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RAILS, STRAPS AND SRAM STACKS
-# The M9 straps are centred on the core, so that both ends of every rail lie
-# within one pitch of a strap of its net, and each strap sits on an M7 track for
-# the jumpers below.
+# The M9 straps stand on the M7 track grid, for the jumpers below. Their offset is
+# the one nearest the centre of the core at which every row piece, between the
+# SRAMs too, has a stack of each net within the feed limit of each of its ends
+# and of the next stack. A stack is only made where the whole strap lies over
+# the rail.
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set strap_step [expr {$m9_pitch / 2.0}]
-set m9_offset [expr {($core_width - floor(($core_width - $strap_width) / $strap_step) * $strap_step) / 2.0}]
+set centred [expr {($core_width - floor(($core_width - $strap_width) / $strap_step) * $strap_step) / 2.0}]
 set m7 [$tech findLayer M7]
 set m7_pitch [um [$m7 getPitchX]]
 set m7_offset [um [$m7 getOffsetX]]
-set m9_offset [expr {$m7_offset + ceil(($m9_offset - $m7_offset) / $m7_pitch) * $m7_pitch}]
+
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans [list [um [$box xMin]] [um [$box xMax]]]
+}
+set row_spans [lsort -unique $row_spans]
+
+# Longest stretch of rail without a stack, over every row piece and both nets.
+proc longest_stretch {offset} {
+  set worst 0.0
+  foreach span $::row_spans {
+    lassign $span left right
+    foreach first [list $offset [expr {$offset + $::strap_step}]] {
+      set feeds {}
+      for {set centre $first} {$centre < $right} {set centre [expr {$centre + $::m9_pitch}]} {
+        if {$centre - $::strap_width / 2.0 >= $left && $centre + $::strap_width / 2.0 <= $right} {
+          lappend feeds $centre
+        }
+      }
+      if {![llength $feeds]} {
+        set worst [expr {max($worst, $right - $left)}]
+        continue
+      }
+      set worst [expr {max($worst, [lindex $feeds 0] - $left, $right - [lindex $feeds end])}]
+      foreach a [lrange $feeds 0 end-1] b [lrange $feeds 1 end] {
+        set worst [expr {max($worst, $b - $a)}]
+      }
+    }
+  }
+  return $worst
+}
+
+set best {}
+set steps [expr {int($strap_step / $m7_pitch)}]
+for {set step [expr {-$steps / 2}]} {$step <= $steps / 2} {incr step} {
+  set offset [expr {$m7_offset + round(($centred - $m7_offset) / $m7_pitch + $step) * $m7_pitch}]
+  if {$offset < $strap_width / 2.0} {
+    continue
+  }
+  set stretch [longest_stretch $offset]
+  set rank [expr {($stretch > $rail_feed_limit) * 1000 + abs($step)}]
+  if {$best eq "" || $rank < [lindex $best 0]} {
+    set best [list $rank $offset $stretch]
+  }
+}
+lassign $best - m9_offset stretch
+puts [format "M9 straps: offset %.3f um, longest rail stretch without a stack %.3f um" $m9_offset $stretch]
+if {$stretch > $rail_feed_limit} {
+  error "no M9 offset feeds every rail within $rail_feed_limit um"
+}
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins

@@ -43,7 +43,7 @@ set port_buffer_cell BUFx4f_ASAP7_75t_R      ;# the budgets' driver is a BUFx4
 set site_name asap7sc7p5t
 set core_utilization 0.48                 ;# cells and SRAMs over the core
 set core_aspect 1.4                       ;# width over height
-set core_size {}                          ;# {width height}, fixed once the outline is frozen
+set core_size {210.384 146.880}             ;# {width height}, frozen with the RTL
 set core_margin 2.16                      ;# die to core, north and south
 set height_grid 2.16                      ;# rows (0.27) and M4 tracks (0.048) meet here
 set width_grid 0.432                      ;# sites (0.054) and M5 tracks (0.048) meet here
@@ -79,6 +79,7 @@ set strap_layers {M8 M9}
 set strap_width 1.6
 set m8_pitch 20.0                         ;# one VDD and one VSS strap each pitch
 set m9_pitch 9.984                        ;# longest stretch of rail between feeds, 156 M7 tracks
+set rail_feed_limit 10.0                  ;# longest rail from a feed to the next feed or its end
 set m8_offset 5.0
 set bridge_clearance 0.08                 ;# M8 fill to the other net, the deck's spacing at 80 nm pad ends
 set jumper_layer M7

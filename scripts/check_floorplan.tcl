@@ -30,6 +30,8 @@ set rail_layers {M1 M2}
 set longest_supply_piece 10.0
 set rail_feed_limit 10.0
 set site_limit 1.0
+set target_cells 50000
+set cells_tolerance 0.10
 
 set failures 0
 set results {}
@@ -657,6 +659,22 @@ proc check_sites {block file} {
     [expr {$count > 0 && ![llength $far]}]
 }
 
+# PLACED CELLS
+# Cells that serve the function: logic, registers, clock tree and buffers. Taps, end caps, fill and decap are
+# counted apart, since the kit's rows need them whatever the design.
+proc check_cells {block} {
+  set cells 0
+  set taps 0
+  foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getType] {
+      CORE {incr cells}
+      CORE_WELLTAP {incr taps}
+    }
+  }
+  result placed_cells [format "%d cells, %d taps and end caps, target about %d" $cells $taps $::target_cells] \
+    [expr {abs($cells - $::target_cells) <= $::cells_tolerance * $::target_cells}]
+}
+
 # RUN
 set status [catch {
   check_settings
@@ -674,6 +692,9 @@ set status [catch {
   check_taps $placed
   check_chains $placed
   check_sites $placed $sites_file
+  if {$placed_stage eq "final"} {
+    check_cells $placed
+  }
 } message]
 if {$status} {
   puts "FAIL: the check could not run: $message"
