@@ -253,9 +253,39 @@ clock-check: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef $(SDC)
 	python3 scripts/check_clock_tree.py --def $(FINAL_DIR)/$(TOP).def --sdc $(SDC) --spef $(FINAL_DIR)/$(TOP).spef \
 	  --threads $(THREADS) --log-dir $(CHECK_DIR)/clock_tree 2>&1 | tee $(CHECK_DIR)/clock_tree.txt
 
+# HAND-OFF VIEW CHECKS
+# The LEF and each corner's Liberty model against the routed layout. Sign-off judges the GDS (drc, lvs) and runs
+# the bench on the netlist of the same layout (gatesim).
+VIEW_CHECK_DIR := $(CHECK_DIR)/views
+LIBERTY_CHECKS := $(addprefix liberty-check-,$(VIEW_CORNERS))
+
+.PHONY: view-checks lef-check $(LIBERTY_CHECKS) pin-table
+
+view-checks: lef-check $(LIBERTY_CHECKS)
+
+lef-check: $(VIEW_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(VIEW_CHECK_DIR)
+	python3 scripts/check_lef.py --lef $< --def $(FINAL_DIR)/$(TOP).def --settings flow/settings.tcl \
+	  2>&1 | tee $(VIEW_CHECK_DIR)/lef.txt
+
+$(LIBERTY_CHECKS): liberty-check-%: $(VIEW_DIR)/$(TOP).%.lib $(VIEW_DIR)/$(TOP).%.spef $(FINAL_DIR)/$(TOP).def $(SDC)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	python3 scripts/check_liberty.py --lib $< --corner $* --def $(FINAL_DIR)/$(TOP).def \
+	  --spef $(VIEW_DIR)/$(TOP).$*.spef --sdc $(SDC) --settings flow/settings.tcl \
+	  --work $(VIEW_CHECK_DIR)/liberty_$* --threads $(THREADS) 2>&1 | tee $(VIEW_CHECK_DIR)/liberty_$*.txt
+
+# PIN TABLE
+# doc/pins.rst is generated from the routed DEF, for doc/integration.rst to include.
+PIN_TABLE := doc/pins.rst
+
+pin-table: $(FINAL_DIR)/$(TOP).def
+	python3 scripts/pin_table.py --def $< --out $(PIN_TABLE)
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks in scripts/signoff_own.sh, which run whatever the verdict.
 # The sign-off passes on SIGNOFF PASS and on SIGNOFF OPEN, where every failure is on the pending list.
+# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_LOG := build/signoff/$(TOP).log
 SIGNOFF_RESULT := build/signoff/$(TOP).result
@@ -268,7 +298,7 @@ signoff-run: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def $(GDS)
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@rm -f $(SIGNOFF_RESULT)
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	pattern='^SIGNOFF (PASS|OPEN)( |$$)'; \
 	if [[ $$status = 0 && $$verdict =~ $$pattern ]]; then result=PASS; else result=FAIL; fi; \

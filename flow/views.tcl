@@ -36,7 +36,7 @@ if {$view eq "abstract"} {
     read_sdc_strict $func_sdc
     set_propagated_clock [all_clocks]
     write_sdc $reports/$design.func.sdc
-    write_abstract_lef $reports/$design.lef
+    write_abstract_lef -bloat_occupied_layers $reports/$design.lef
     write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
 } else {
     # CONSTRAINTS

@@ -18,6 +18,10 @@ checks=(
   "floorplan_placed|floorplan-check|^[0-9]+ passed, [0-9]+ failed$"
   "floorplan_routed|sites-check|^[0-9]+ passed, [0-9]+ failed$"
   "clock_tree|clock-check|^clock tree: "
+  "lef_view|lef-check|^LEF (PASS|FAIL)"
+  "liberty_slow|liberty-check-slow|^LIBERTY slow (PASS|FAIL)"
+  "liberty_typical|liberty-check-typical|^LIBERTY typical (PASS|FAIL)"
+  "liberty_fast|liberty-check-fast|^LIBERTY fast (PASS|FAIL)"
 )
 
 # A check passes only when its target succeeds and its log holds its result line.
