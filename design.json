@@ -31,15 +31,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=backpressure",
-      "+test=config",
-      "+test=soundings",
-      "+test=malformed",
-      "+test=reset",
-      "+test=sparse",
-      "+test=overflow",
+      "+test=config,soundings",
+      "+test=reset,malformed",
+      "+test=sparse,overflow",
       "+test=drain",
       "+test=random +seed=2",
-      "+test=stress +seed=3"
+      "+test=stress +seed=3",
+      "+test=idle",
+      "+test=reconfigure",
+      "+test=slow"
     ]
   },
   "spec": "doc/specification.rst",

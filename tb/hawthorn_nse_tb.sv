@@ -44,11 +44,12 @@ module hawthorn_nse_tb;
   );
 
   // SETTINGS
+  string  test_list = "";
   string  test_name = "";
   int     seed = 1;
-  int     lanes = 4;            // the lane count of the build under test, given by +lanes
   int     tone_budget = 384;
   longint channel_budget = 106044;
+  int     latency_bound = 512;      // from the bank close or the tone before, with m_axis_tready held high
   longint cycle_limit = 20000;     // watchdog, set again by each test
   real    period_ns = 0.943;
 
@@ -96,6 +97,16 @@ module hawthorn_nse_tb;
   longint last_header_edge = -1;
   int     threshold_equal = 0;       // vectors whose energy equals the threshold
   int     threshold_one_below = 0;   // vectors one below it
+
+  // Bank close, seen from the ingest beats alone
+  longint close_edges [$];          // for each tone held, the edge of the beat that closed its bank, or -1
+  bit     bank_ends [$];            // for each tone held, set on the last tone of its bank
+  int     open_tones = 0;           // tones in the bank that the ingest fills
+  longint ready_low_edge = 0;       // last edge at which m_axis_tready was low
+  longint previous_done_edge = -1;  // last output beat of the tone before, since the last reset
+  int     latency_checked = 0;
+  longint latency_worst [3] = '{-1, -1, -1};   // after a bank close, after the tone before, last tone of a bank
+  int     latency_worst_tone [3];
 
   bit     measuring = 1'b0;
   longint first_feedback_edge = -1;
@@ -174,10 +185,14 @@ module hawthorn_nse_tb;
     bit s_fire;
     bit m_fire;
     bit in_window;
+    bit closing_header;
+    int received;
 
     edge_count++;
     if (edge_count > cycle_limit)
       fail("watchdog: the run took too many cycles");
+    if (m_axis_tready !== 1'b1)
+      ready_low_edge = edge_count;
 
     // Reset edges
     if (!rst_n && !reset_low) begin
@@ -247,7 +262,20 @@ module hawthorn_nse_tb;
             first_feedback_edge = edge_count;
         end
       end
+
+      // A configuration header closes a bank that holds tones, unless it is a no-op
+      closing_header = !model.discarding && !model.in_packet && s_axis_tuser && !s_axis_tdata[63];
+      if (closing_header)
+        close_bank();
+      received = model.tones_received;
       model.accept_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
+      if (model.tones_received != received) begin
+        close_edges.push_back(-1);
+        bank_ends.push_back(1'b0);
+        open_tones++;
+        if (open_tones == 32 || model.expected[$].end_of_sounding)
+          close_bank();
+      end
       in_packet_beats = s_axis_tlast ? 0 : in_packet_beats + 1;
       void'(ingest_queue.pop_front());
       beat_taken = 1'b1;
@@ -256,6 +284,10 @@ module hawthorn_nse_tb;
     // Output transfers
     if (m_fire)
       check_output_beat();
+
+    // Latency of the oldest tone held, once its bank has closed
+    if (close_edges.size() != 0 && close_edges[0] >= 0)
+      check_waiting();
 
     // The logic takes reset at edge A+3: what was sent before is gone, and the ingest discards up to the first TLAST.
     if (edge_a >= 0 && edge_count == edge_a + 3)
@@ -271,6 +303,10 @@ module hawthorn_nse_tb;
     int position = 0;
 
     model.reset();
+    close_edges.delete();
+    bank_ends.delete();
+    open_tones = 0;
+    previous_done_edge = -1;
     out_beat = 0;
     armed = 1'b1;
     resets_seen++;
@@ -309,6 +345,7 @@ module hawthorn_nse_tb;
     if (out_beat == 9) begin
       out_beat = 0;
       tones_out++;
+      check_latency(tone);
       tone_done_edge = edge_count;
       if (measuring)
         tone_done_edges.push_back(edge_count);
@@ -317,6 +354,58 @@ module hawthorn_nse_tb;
       void'(model.expected.pop_front());
     end
   endtask
+
+  // LATENCY
+  function automatic void close_bank();
+    for (int index = close_edges.size() - open_tones; index < close_edges.size(); index++)
+      close_edges[index] = edge_count;
+    if (open_tones != 0)
+      bank_ends[$] = 1'b1;
+    open_tones = 0;
+  endfunction
+
+  function automatic longint latency_start(longint close_edge);
+    return close_edge > previous_done_edge ? close_edge : previous_done_edge;
+  endfunction
+
+  // Called with the last beat of a tone, before the tone leaves the model
+  function automatic void check_latency(nse_tone tone);
+    longint close_edge = close_edges.pop_front();
+    bit     bank_end = bank_ends.pop_front();
+    longint start;
+    longint latency;
+
+    if (close_edge < 0) begin
+      fail($sformatf("tone %0d left before the beat that closes its bank", tone.number));
+      return;
+    end
+    start = latency_start(close_edge);
+    latency = edge_count - start;
+    if (ready_low_edge < start) begin
+      latency_checked++;
+      if (latency > latency_worst[start != close_edge]) begin
+        latency_worst[start != close_edge] = latency;
+        latency_worst_tone[start != close_edge] = tone.number;
+      end
+      if (bank_end && latency > latency_worst[2]) begin
+        latency_worst[2] = latency;
+        latency_worst_tone[2] = tone.number;
+      end
+      if (latency > latency_bound)
+        fail($sformatf("tone %0d left %0d cycles after %s at edge %0d, over %0d", tone.number, latency,
+                       start == close_edge ? "its bank close" : "the tone before", start, latency_bound));
+    end
+    previous_done_edge = edge_count;
+  endfunction
+
+  // A tone that never leaves fails here, one cycle after its bound has passed
+  function automatic void check_waiting();
+    longint start = latency_start(close_edges[0]);
+
+    if (ready_low_edge < start && edge_count - start > latency_bound)
+      fail($sformatf("tone %0d has not left %0d cycles after %s at edge %0d", model.expected[0].number,
+                     edge_count - start, start == close_edges[0] ? "its bank close" : "the tone before", start));
+  endfunction
 
   // On a tone of unit-norm columns, every output must be orthogonal to each kept foreign direction within rounding
   task automatic check_geometry(nse_tone tone);
@@ -606,6 +695,22 @@ module hawthorn_nse_tb;
       @(negedge clk);
   endtask
 
+  task automatic wait_sent(int limit, string what);
+    longint start = edge_count;
+    while (ingest_queue.size() != 0 || in_packet_beats != 0) begin
+      @(negedge clk);
+      if (edge_count - start > limit)
+        fail($sformatf("%s: %0d beats still queued after %0d cycles", what, ingest_queue.size(), limit));
+    end
+  endtask
+
+  // Every tone of a directed run must have been held to the latency bound
+  function automatic void check_all_latencies(int checked_before, int out_before);
+    if (latency_checked - checked_before != tones_out - out_before)
+      fail($sformatf("%0d of %0d tones were held to the latency bound", latency_checked - checked_before,
+                     tones_out - out_before));
+  endfunction
+
   // Cycles allowed for a number of tones to pass through
   function automatic int loaded_budget(int tones);
     return tones * tone_budget + 2000;
@@ -642,7 +747,7 @@ module hawthorn_nse_tb;
     $display("FIGURE channel_cycles %0d", channel_cycles);
     if (tone_cycles > tone_budget)
       fail($sformatf("tone_cycles %0d is above %0d", tone_cycles, tone_budget));
-    if (lanes == 4 && channel_cycles > channel_budget)
+    if (channel_cycles > channel_budget)
       fail($sformatf("channel_cycles %0d is above %0d", channel_cycles, channel_budget));
   endtask
 
@@ -823,6 +928,7 @@ module hawthorn_nse_tb;
     packet_t packet;
     int number = 0;
     longint start;
+    int resets_before = resets_seen;
 
     ready_mode = READY_HIGH;
 
@@ -916,8 +1022,8 @@ module hawthorn_nse_tb;
     tone = make_tone(number++, 4'hf, 4'hf, 1'b1, 1'b0);
     push_packet(tone_packet(tone, 0, 0));
     wait_drained(loaded_budget(2), "after an idle reset");
-    if (resets_seen != 6)
-      fail($sformatf("%0d resets seen, not 6", resets_seen));
+    if (resets_seen - resets_before != 5)
+      fail($sformatf("%0d resets seen in the test, not 5", resets_seen - resets_before));
   endtask
 
   // Sparse tones back to back at the full input rate, then in short soundings under back-pressure
@@ -1157,16 +1263,186 @@ module hawthorn_nse_tb;
     wait_drained(loaded_budget(number), "stress");
   endtask
 
+  // Soundings that leave the last bank partly filled (250 tones, 26 in the last bank), that end on tone 31 of a
+  // bank, and of one tone, each followed by an idle input stream. The monitor fails a tone that waits past the
+  // latency bound, so none may wait for the next sounding.
+  task automatic test_idle();
+    int lengths [3] = '{250, 64, 1};
+    int idle_cycles [3] = '{20000, 20000, 2000};
+    nse_tone tone;
+    int number = 0;
+    int checked_before = latency_checked;
+    int out_before = tones_out;
+
+    ready_mode = READY_HIGH;
+    push_packet(config_packet(40'd1 << 20, random_amplitudes(), 1'b0, 0, 0));
+    foreach (lengths[sounding]) begin
+      for (int index = 0; index < lengths[sounding]; index++) begin
+        tone = make_tone(number++, random_mask() | 4'h1, random_mask(), index == lengths[sounding] - 1, 1'b0);
+        push_packet(tone_packet(tone, 0, 0));
+      end
+      wait_sent(loaded_budget(lengths[sounding]), $sformatf("%0d-tone sounding", lengths[sounding]));
+      wait_drained(loaded_budget(64), $sformatf("%0d-tone sounding with the input idle", lengths[sounding]));
+      wait_cycles(idle_cycles[sounding]);
+    end
+    check_all_latencies(checked_before, out_before);
+  endtask
+
+  // Configuration packets in mid-sounding, each closing a partly filled bank, with the rest of the sounding
+  // following at once, after the solver has drained, or after slow tones
+  task automatic test_reconfigure();
+    nse_tone tone;
+    packet_t packet;
+    int number = 0;
+    int checked_before = latency_checked;
+    int out_before = tones_out;
+
+    ready_mode = READY_HIGH;
+    push_packet(config_packet(40'd1 << 22, random_amplitudes(), 1'b0, 0, 0));
+
+    // At the full input rate: banks of 10, 7 and 12 tones closed by a packet, while a packet just after a full
+    // bank and a no-op close nothing
+    for (int index = 0; index < 71; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), 1'b0, 1'b1);
+      case (index)
+        10, 49, 61: push_packet(config_packet(random_threshold(tone), random_amplitudes(), 1'b0, 0, 0));
+        42: push_packet(config_packet(40'd1 << 24, random_amplitudes(), 1'b0, 0, 0));
+        55: push_packet(config_packet(40'd1 << 30, random_amplitudes(), 1'b1, 0, 0));
+        default: ;
+      endcase
+      push_packet(tone_packet(tone, 0, 0));
+    end
+
+    // After the last beat, so that the closed bank's last tone finds the next bank empty
+    wait_sent(loaded_budget(71), "tones before the pause");
+    push_packet(config_packet(40'd1 << 21, random_amplitudes(), 1'b0, 0, 0));
+    wait_drained(loaded_budget(71), "tones before the pause");
+    for (int index = 0; index < 25; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), 1'b0, 1'b1);
+      if (index == 5)
+        push_packet(config_packet(random_threshold(tone), random_amplitudes(), 1'b0, 2, 0));
+      push_packet(tone_packet(tone, 0, 0));
+    end
+
+    // Three slow tones and a no-op, which must leave the bank open while the solver waits, then a close on a
+    // configuration packet and the rest of the sounding
+    for (int index = 0; index < 37; index++) begin
+      tone = make_tone(number++, random_mask(), random_mask(), index == 36, 1'b1);
+      packet = tone_packet(tone, 0, 0);
+      if (index < 3)
+        packet[0].delay = 600;
+      if (index == 3) begin
+        push_packet(config_packet(40'd1 << 23, random_amplitudes(), 1'b1, 0, 600));
+        push_packet(config_packet(random_threshold(tone), random_amplitudes(), 1'b0, 0, 2000));
+      end
+      push_packet(packet);
+    end
+    wait_drained(loaded_budget(62) + 5000, "reconfigure");
+    check_all_latencies(checked_before, out_before);
+  endtask
+
+  // Feedback slower than the solver, 450 to 600 cycles a tone over three banks, so that tone 31 of each full bank
+  // finds the next bank still open
+  task automatic test_slow();
+    nse_tone tone;
+    packet_t packet;
+    int checked_before = latency_checked;
+    int out_before = tones_out;
+
+    ready_mode = READY_HIGH;
+    push_packet(config_packet(40'd1 << 20, random_amplitudes(), 1'b0, 0, 0));
+    for (int number = 0; number < 80; number++) begin
+      tone = make_tone(number, random_mask(), random_mask(), number == 79, 1'b0);
+      packet = tone_packet(tone, 0, 0);
+      packet[0].delay = stimulus.range(450, 600);
+      push_packet(packet);
+    end
+    wait_drained(80 * 650 + 2000, "slow feedback");
+    check_all_latencies(checked_before, out_before);
+  endtask
+
   // MAIN
+  task automatic run_test(string name);
+    test_name = name;
+    stimulus = new(64'(seed) * 64'd1000003 + 64'(name.len()) * 64'd7919 + 64'(name.getc(0)));
+    case (name)
+      "workload": begin
+        cycle_limit = edge_count + 250 * tone_budget + 30000;
+        test_workload();
+      end
+      "random": begin
+        cycle_limit = edge_count + 200000;
+        test_random(110, 10);
+      end
+      "backpressure": begin
+        cycle_limit = edge_count + 200000;
+        test_backpressure();
+      end
+      "config": begin
+        cycle_limit = edge_count + 150000;
+        test_config();
+      end
+      "soundings": begin
+        cycle_limit = edge_count + 200000;
+        test_soundings();
+      end
+      "malformed": begin
+        cycle_limit = edge_count + 100000;
+        test_malformed();
+      end
+      "reset": begin
+        cycle_limit = edge_count + 60000;
+        test_reset();
+      end
+      "sparse": begin
+        cycle_limit = edge_count + 150000;
+        test_sparse();
+      end
+      "overflow": begin
+        cycle_limit = edge_count + 60000;
+        test_overflow();
+      end
+      "drain": begin
+        cycle_limit = edge_count + 1000000;
+        test_drain(1);
+      end
+      "stress": begin
+        cycle_limit = edge_count + 100000;
+        test_stress();
+      end
+      "idle": begin
+        cycle_limit = edge_count + 250000;
+        test_idle();
+      end
+      "reconfigure": begin
+        cycle_limit = edge_count + 100000;
+        test_reconfigure();
+      end
+      "slow": begin
+        cycle_limit = edge_count + 100000;
+        test_slow();
+      end
+      default:
+        fail($sformatf("unknown test '%s'", name));
+    endcase
+  endtask
+
   initial begin
     int failures;
+    string names [$];
+    int start = 0;
 
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("lanes=%d", lanes));
-    tone_budget = lanes == 2 ? 640 : 384;
-    stimulus = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
-    $display("INFO test %s seed %0d lanes %0d period %f ns", test_name, seed, lanes, period_ns);
+    $display("INFO test %s seed %0d period %f ns", test_list, seed, period_ns);
+
+    // Tests named in one run, separated by commas
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list.getc(index) == ",") begin
+        names.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
 
     failures = nse_check::check_model(2000);
     if (failures != 0)
@@ -1181,54 +1457,14 @@ module hawthorn_nse_tb;
     while (reset_active || reset_low)
       @(negedge clk);
 
-    case (test_name)
-      "workload": begin
-        cycle_limit = 250 * tone_budget + 30000;
-        test_workload();
+    // A reset between tests, so that each starts from the reset configuration
+    foreach (names[index]) begin
+      if (index > 0) begin
+        $display("INFO test %s", names[index]);
+        apply_reset(6);
       end
-      "random": begin
-        cycle_limit = 200000;
-        test_random(110, 10);
-      end
-      "backpressure": begin
-        cycle_limit = 200000;
-        test_backpressure();
-      end
-      "config": begin
-        cycle_limit = 150000;
-        test_config();
-      end
-      "soundings": begin
-        cycle_limit = 200000;
-        test_soundings();
-      end
-      "malformed": begin
-        cycle_limit = 100000;
-        test_malformed();
-      end
-      "reset": begin
-        cycle_limit = 60000;
-        test_reset();
-      end
-      "sparse": begin
-        cycle_limit = 150000;
-        test_sparse();
-      end
-      "overflow": begin
-        cycle_limit = 60000;
-        test_overflow();
-      end
-      "drain": begin
-        cycle_limit = 1000000;
-        test_drain(1);
-      end
-      "stress": begin
-        cycle_limit = 100000;
-        test_stress();
-      end
-      default:
-        fail($sformatf("unknown test '%s'", test_name));
-    endcase
+      run_test(names[index]);
+    end
 
     wait_cycles(20);
     if (ingest_queue.size() != 0 || model.busy() || out_beat != 0)
@@ -1239,6 +1475,19 @@ module hawthorn_nse_tb;
              model.tones_received, tones_out, geometry_checked, geometry_worst, resets_seen);
     $display("INFO energies equal to the threshold %0d, one below it %0d", threshold_equal, threshold_one_below);
     $display("INFO first beat after reset taken at edge B+4 after %0d of %0d resets", taken_after_reset, resets_seen);
+    if (latency_checked != 0) begin
+      $display("INFO worst latency %0d cycles against %0d, over %0d tones",
+               latency_worst[0] > latency_worst[1] ? latency_worst[0] : latency_worst[1], latency_bound,
+               latency_checked);
+      if (latency_worst[0] >= 0)
+        $display("INFO worst latency %0d cycles after a bank close, tone %0d", latency_worst[0], latency_worst_tone[0]);
+      if (latency_worst[1] >= 0)
+        $display("INFO worst latency %0d cycles after the tone before, tone %0d", latency_worst[1],
+                 latency_worst_tone[1]);
+      if (latency_worst[2] >= 0)
+        $display("INFO worst latency %0d cycles of the last tone of a bank, tone %0d", latency_worst[2],
+                 latency_worst_tone[2]);
+    end
     $display("BENCH PASS");
     $finish;
   end
