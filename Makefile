@@ -253,6 +253,23 @@ clock-check: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef $(SDC)
 	python3 scripts/check_clock_tree.py --def $(FINAL_DIR)/$(TOP).def --sdc $(SDC) --spef $(FINAL_DIR)/$(TOP).spef \
 	  --threads $(THREADS) --log-dir $(CHECK_DIR)/clock_tree 2>&1 | tee $(CHECK_DIR)/clock_tree.txt
 
+# WORST PATHS
+# The five worst endpoints of func at SS (setup) and FF (hold) and of shift at SS, on the final layout with the
+# flow's own extraction, for the run records.
+PATHS_DIR := $(BUILD_DIR)/paths
+
+.PHONY: paths
+
+paths: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
+	@mkdir -p $(PATHS_DIR)
+	for run in func:slow:max func:fast:min shift:slow:max; do \
+	  IFS=: read -r mode corner check <<< "$$run"; \
+	  BUILD_DIR=$(BUILD_DIR) MODE=$$mode CORNER=$$corner PATHS=5 openroad -exit -no_init -threads $(THREADS) \
+	    scripts/report_paths.tcl > $(PATHS_DIR)/$${mode}_$${corner}.log 2>&1; \
+	  python3 scripts/summarize_paths.py $(PATHS_DIR)/$${mode}_$${corner}_$$check.rpt \
+	    | tee $(PATHS_DIR)/$${mode}_$${corner}_$$check.txt; \
+	done
+
 # HAND-OFF VIEW CHECKS
 # The LEF and each corner's Liberty model against the routed layout. Sign-off judges the GDS (drc, lvs) and runs
 # the bench on the netlist of the same layout (gatesim).
