@@ -24,3 +24,7 @@ The first mutants run on the bench of commit 97d66c9 caught 26 of 30 mutants ove
 
 With the two new checks (commit e8a01f6) the mutants check catches 29 of 30 and 19 of 20, coverage is 100% of lines and of branches with one exclusion (the program table's default arm, which no program counter value reaches), and the twelve runs take 3.7 s of simulation.
 Each new check was seen to fail with its mutant on, by the mutant's own command, and to pass without it.
+
+At ``LANES`` = 2 (whole sign-off of commit 5fd3bb6, and the bench of commit b56cb63 with ``--only`` on the function checks) the mutants check again catches 29 of 30 over all modules and 19 of 20 in control logic, with 100% of lines (895) and of branches (433).
+The survivors are ``read_hit`` stuck at 1 (``nse_output_buffer.sv:93``) and ``word_index[2]`` inverted (``nse_ingest.sv:156``), the two that the table above gives as not observable.
+Their RTL is unchanged since the port dumps above, and the dumps were not taken again at 2 lanes.

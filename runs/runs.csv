@@ -13,3 +13,7 @@ place_59c40f2,59c40f2,detail_place,0.0435,0.000,not timed,,,,56287,"first flow o
 route_59c40f2,59c40f2,route,0.0125,0.000,0.0144,0,102,,55162,"first tree and route; 102 router violations all on VDD/VSS (M7 Rect Only, M8 Min Step and spacing); runs/route_power_grid.rst"
 release_8fba7c9,8fba7c9,signoff,0.02362,0.000,0.007214,0,0,9323.6,60364,"make signoff from a clean clone; SIGNOFF FAIL on crossings (shift entry for rst_n matched nothing), electrical (9 ports without a buffer) and record (no runs/signoff.csv); IR 1.70% VDD, 1.77% VSS; power 65.2 mW; runs/release_fd8d4c9.rst"
 record_fd8d4c9,fd8d4c9,signoff,0.040025,0.000,0.0109,0,0,9353.9,60650,"make signoff layout from a clean clone, whole sign-off with --record: SIGNOFF PASS, 29 checks; IR 2.08% VDD, 1.60% VSS; power 65.4 mW; own checks all pass; runs/release_fd8d4c9.rst"
+synth_de6dc0a,de6dc0a,synth,0.001,0.000,not timed,,,6392.8,41355,"LANES 2, frozen RTL; 10909 registers; layout estimate meets with 1 ps; outline 210.384 x 151.200 um; runs/lanes2_layout.rst"
+place_5fd3bb6,5fd3bb6,detail_place,0.0483,0.000,not timed,,,7646.7,46441,"first 2-lane placement; ideal clocks; SLVT 9.8%; floorplan check 21 of 21 after the M9 offset change (rail_feeds failed at 10.194 um before it); runs/lanes2_layout.rst"
+route_5fd3bb6,5fd3bb6,route,0.01118,0.000,0.01514,0,0,7962.5,49808,"global route estimate after repair; 1253 gcell edges over the adjusted capacity, none short of tracks; sign-off slack check +34.3 ps setup, +9.3 ps hold; runs/lanes2_layout.rst"
+signoff_5fd3bb6,5fd3bb6,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"whole sign-off in the working tree: SIGNOFF FAIL on record only (4-lane figures recorded); mutant 20 survives; runs/lanes2_layout.rst"
