@@ -8,6 +8,9 @@ SIM := poppy
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
+# Timer settings of the sessions that write the corner models, which must read every gate as sign-off does.
+VIEW_TIMER_TCL := tools/view_timer.tcl
+
 # LAYOUT STAGE
 # run_flow(script, log, environment): one laypnr session on a flow script. Assignments in the environment
 # argument come last, so they override the defaults.
