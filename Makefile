@@ -162,7 +162,7 @@ VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS)
 
 views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
 
-$(VIEW_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
+$(VIEW_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(VIEW_TIMER_TCL) $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
@@ -170,7 +170,7 @@ $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
 	@test -s $@
 
 $(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/inputs.sha256
-	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/$*.log,VIEW=$*)
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/$*.log,VIEW=$* VIEW_TIMER_TCL=$(abspath $(VIEW_TIMER_TCL)))
 	@test -s $@
 
 $(VIEW_ABSTRACT): $(VIEW_DIR)/$(TOP).lef ;

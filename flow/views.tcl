@@ -68,6 +68,13 @@ if {$view eq "abstract"} {
     read_spef $reports/$design.$view.spef
 
     # TIMING MODEL
+    # The model must time the inputs of a gate that share one net one at a time, as sign-off and the cell tables
+    # do. The timer's own default switches them together, which put 12 ps on the m_axis_tready setup arc at SS,
+    # so its setting comes from the tools' file that VIEW_TIMER_TCL names.
+    if {![info exists ::env(VIEW_TIMER_TCL)] || ![file isfile $::env(VIEW_TIMER_TCL)]} {
+        error "VIEW_TIMER_TCL names no file of timer settings for the model"
+    }
+    source $::env(VIEW_TIMER_TCL)
     write_timing_model -library_name ${design}_$view $reports/$design.$view.lib
     report_worst_slack -max > $reports/slack_$view.rpt
     report_worst_slack -min >> $reports/slack_$view.rpt
