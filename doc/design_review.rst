@@ -23,12 +23,12 @@ Findings on the plan
      - Output banks were sent only when full. The last 26 tones of a 250-tone channel (7 x 32 + 26) waited for the next sounding, and a one-tone sounding gave no output at all, so ``channel_cycles`` could not be printed.
      - serious
      - The two output SRAMs form a 64-tone buffer, and each tone is sent as soon as its words and status are written (specification, Output buffer).
-     - ``test=soundings`` with soundings of 1, 31, 32 and 33 tones, and the 250-tone channel of ``test=workload`` (``channel_cycles`` 66,075 at commit e8a01f6)
+     - ``test=soundings`` with soundings of 1, 31, 32 and 33 tones, and the 250-tone channel of ``test=workload`` (``channel_cycles`` 92,821 in run ``record_4cea7b2``)
    * - 2
      - With output sent a bank at a time, the port saw gaps of about 9,500 cycles between tones while the mean rate met 384, so ``tone_cycles`` measured bank gaps instead of tone time.
      - serious
      - Tones are sent one at a time (finding 1). ``tone_cycles`` is the largest interval between the last output beats of successive tones from the second on, with the sink always ready and the ingest never starved (specification, Throughput).
-     - ``test=workload`` against the goal ``bench_tone_cycles`` of at most 384 (262 at commit e8a01f6)
+     - ``test=workload`` against the goal ``bench_tone_cycles`` of at most 384 (369 in run ``record_4cea7b2``)
    * - 3
      - The configuration was held per bank. One configuration packet ahead of a 250-tone sounding reached bank 0 only, so the 122 tones of bank 1 were solved with reset values, and a packet after tone 5 of a bank also changed tones 0 to 4.
      - serious
@@ -43,7 +43,7 @@ Findings on the plan
      - At 2 lanes only bits [63:0] entered a lane, so elements 2, 3, 6 and 7 were not used. At 3 lanes a cycle needed two words from one read port.
      - serious at ``LANES`` = 2
      - ``LANES`` is 4 or 2. At 2, lane L owns elements 2L and 2L+1, each word is held two cycles and results are gathered into whole words. Three lanes would run at the 2-lane rate and are not built (specification, Sizing parameter).
-     - ``scripts/bench_lanes2.sh``, all twelve runs on a 2-lane copy of the RTL (tone_cycles 369 against 640)
+     - every bench run on the built width, ``LANES`` = 2 (tone_cycles 369 against 384 in run ``record_4cea7b2``)
    * - 6
      - Channels of 10 um with 2 um halos left 6 um rows beside the SRAMs, and such rows get no taps, so the read-data registers and about 1,400 hold buffers broke the tap rule. The stage-1 slot had no row, the output stream had no room under its SRAMs, and stage 2 needed a 78 um column where 60 um was free.
      - serious
@@ -68,12 +68,12 @@ Findings on the plan
      - About 1.6 W/mm2 fed from bumps 50 um apart gives about 2.8 to 2.9% drop on ASAP7 before the rails and the SRAM supply pins are counted, against the 3% limit.
      - serious
      - Straps of about 1.6 um on M8 and M9, a via stack at least every 10 um along each rail, each bump site as points over a 16 um pad footprint and a site over each SRAM group. The grid is sized at the floorplan.
-     - the ``ir`` check of sign-off, 2.08% on VDD and 1.60% on VSS in run ``record_fd8d4c9`` (``runs/release_fd8d4c9.rst``)
+     - the ``ir`` check of sign-off, 2.67% on VDD and 2.10% on VSS in run ``record_4cea7b2`` (``runs/record_4cea7b2.rst``)
    * - 11
      - The size estimate left out the 576 pass-through flops, the per-tone information arrays and about 4,000 hold buffers at the SRAM inputs. It gave 5,700 flops and 50,000 cells where about 7,500 flops and 53,000 to 57,000 cells are likely.
      - moderate
-     - Counts corrected and the outline derived from the first synthesis. The first synthesis counted 11,787 registers, so the 16 chains hold 736 or 737 flops.
-     - cell and flop counts of the first synthesis in ``runs/runs.csv`` and ``runs/synth_trial.rst``
+     - Counts corrected and the outline derived from the first synthesis. The 2-lane synthesis counts 10,909 registers, so the 16 chains hold 681 or 682 flops.
+     - cell and flop counts of each synthesis in ``runs/runs.csv`` and ``runs/synth_trial.rst``, and the placed-cell item of ``scripts/check_floorplan.tcl`` after routing (49,808 in run ``record_4cea7b2``)
    * - 12
      - An update issued at cycle t writes the register file at t+4, and a load issued at t+2 reached the write port at t+4 as well. That happens on each tone, because loads overlap the own sweep.
      - moderate
@@ -83,7 +83,33 @@ Findings on the plan
      - The logic budget of about 780 ps a stage left out the 5% data derate. With 100 ps clock-to-output, 30 ps setup, 28 ps uncertainty and 20 ps of clock OCV, a stage has about 725 ps.
      - moderate
      - Budget restated as 725 ps. The complex multiply is checked against two stages at the trial synthesis.
-     - slow-corner setup after detailed placement +43.5 ps with ideal clocks (run ``place_59c40f2``), and after routing +40.0 ps in run ``record_fd8d4c9``
+     - slow-corner setup after detailed placement +43.5 ps with ideal clocks (run ``place_59c40f2``), and after routing +34.3 ps at 2 lanes in run ``record_4cea7b2``
+
+Two-lane change
+---------------
+
+The change to ``LANES`` = 2 was read against the requirements by one reviewer with no part in it, who recomputed the cell estimate, the accumulator width, the tone margin, the channel figure, the outline and the lane width and found no breach there.
+Two findings stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 14
+     - Tone 249 ends a sounding in bank 7 while bank 0 is empty and filled by the ingest. A preload that waits for the next tone would hold tone 249 until the next sounding (about 1,060,000 cycles later at 1 ms, or for ever), and one that doesn't wait would read a bank being written. The same threatens the last tone before a configuration packet and tone 31 of a bank when feedback arrives slower than the solver.
+     - serious
+     - None in the design, which already follows the preload rule (readiness sampled once, no preload unless the next tone is in a closed bank). The specification now bounds every tone's last beat to 512 cycles after the later of its bank's closing beat and the tone before.
+     - a monitor in every bench run that finds each bank's closing beat from the ingest stream and fails a tone past the bound, and three directed runs: ``test=idle`` (soundings of 250, 64 and 1 tones, each followed by an idle stream), ``test=reconfigure`` (configuration packets closing partly filled banks, and a no-op that must not) and ``test=slow`` (feedback at 450 to 600 cycles a tone across three banks). Worst latency 408 cycles, and every tone bit-exact. Each run failed on an RTL copy whose preload waits for the next tone.
+   * - 15
+     - Superseded 4-lane figures (460 cycles a tone against a 640-cycle budget at 2 lanes, a 209 x 149 um core, chains of 470 flops) would give wrong limits at the new width. A channel limit taken from the 640-cycle budget would pass 115,000 cycles.
+     - moderate
+     - The specification gives the 2-lane figures alone, with the 4-lane build as history in its RTL freeze section. The bench holds 384 and 106,044 cycles at the built width, and the checks take their limits from the locked limits and the frozen outline.
+     - the specification's Throughput, Floorplan and Size sections; ``scripts/check_floorplan.tcl`` on the 2-lane layout after placement and after routing (16 chains of 681 or 682 flops, the frozen outline) in run ``record_4cea7b2``
 
 Second reading of the plan
 --------------------------
@@ -100,17 +126,17 @@ Each of them held for the plan.
      - severity
      - fix
      - cover
-   * - 14
+   * - 16
      - The plan preloads the next tone during the current one but says nothing for the case in which no next tone is ready. The sequencer could then hang after the last tone of a sounding or solve the next tone with stale words, and a bank that closes between two preloads could give a tone two old and two new foreign vectors.
      - serious
      - Whether the next tone is ready is sampled once, where the first of its foreign words would be preloaded. If it is not, no word is preloaded, and the next tone loads all of its words before its first energy operation (specification, Preload of the next tone).
-     - ``test=drain``, which sweeps the arrival of the next sounding over 0 to 400 cycles after the last tone's header, bounds the last tone's time and checks that a missed preload costs the reload
-   * - 15
+     - ``test=drain``, which sweeps the arrival of the next sounding over 0 to 400 cycles after the last tone's header and checks that a missed preload costs the reload, and the latency monitor of every bench run (finding 14)
+   * - 17
      - A reset in mid-packet loses the framing at both streams. Taking the next beat as a header corrupts a tone, discarding up to TLAST after a reset between packets swallows a whole packet (a configuration among them), and a sink that holds part of a cut output packet joins it to the next one.
      - serious
      - After each reset the ingest discards through the first TLAST, and the source sends a one-beat no-op configuration packet before its next packet. Each output packet starts with the status beat, marked by ``m_axis_tuser`` = 1, which restarts the sink's packet (specification, Reset and Output interface).
      - ``test=reset`` and ``test=stress``
-   * - 16
+   * - 18
      - The M8 straps run parallel to the M1 and M2 rails, and a 1.6 um strap covers rails of both nets. A rail under a strap of the opposite net then has no room for a via stack.
      - serious
      - Under each M9 strap a short M7 jumper takes the covered rails to M9 beyond both edges of the M8 strap, and over the SRAMs the M8 strap becomes a bridge whose other-net stacks stop at M7 (``runs/power_grid_m8.rst``). The case was seen on a built grid, with 315 VDD and 316 VSS rail pieces unfed.

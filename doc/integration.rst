@@ -1,81 +1,189 @@
 Hawthorn-NSE integration notes
 ==============================
 
-Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, placed three times in the SoC, once per radio.
-Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock and the supply given here.
-The port list, packet formats and reset sequence are in the interface document.
+Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, of 210.384 x 151.200 um, placed three times in the SoC, once per radio.
+Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock, the supply grid and the reset sequence given here.
+Ports, packet formats and the reset sequence are defined in the interface document.
+Figures below come from the sign-off run ``record_4cea7b2`` and the project's own checks on the same layout (``runs/record_4cea7b2.rst``).
 
 Views
 -----
 
-``make handoff`` collects the views into ``build/hawthorn_nse/handoff/``.
+``make handoff`` builds every view from the checkout and collects them, with a checksum list, in ``build/hawthorn_nse/handoff/``.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - how it is made
    * - layout
-     - ``hawthorn_nse.gds``, with the kit's cells merged and the SRAMs as black boxes
+     - ``hawthorn_nse.gds``
+     - the final DEF streamed with the kit's cell layouts by ``flow/gds.py``. The SRAMs are black boxes, since the kit has no layout for them.
    * - abstract
      - ``hawthorn_nse.lef``
+     - written from the final database, with obstructions over the whole die on M1 to M9
    * - timing models
-     - ``hawthorn_nse.slow.lib``, ``hawthorn_nse.typical.lib``, ``hawthorn_nse.fast.lib`` (SS, TT and FF), each written in a session with that corner alone
+     - ``hawthorn_nse.slow.lib``, ``.typical.lib``, ``.fast.lib``
+     - one session a corner (SS, TT, FF), each with that corner's cells and parasitics alone, from the functional SDC without its driving cells, with the inputs of a gate that share one net timed one at a time as sign-off does
    * - netlist
      - ``hawthorn_nse.v``
+     - written from the final database, without fill, decap and tap cells
    * - parasitics
-     - ``hawthorn_nse.slow.spef``, ``hawthorn_nse.typical.spef``, ``hawthorn_nse.fast.spef``
+     - ``hawthorn_nse.slow.spef``, ``.typical.spef``, ``.fast.spef``
+     - extracted with the kit's rules in the session of each model
    * - constraints
-     - ``hawthorn_nse.func.sdc`` and ``hawthorn_nse.shift.sdc``
+     - ``hawthorn_nse.func.sdc``, ``hawthorn_nse.shift.sdc``
+     - each mode's constraints as read on the final layout
    * - placement script
-     - ``flow/bitslice.tcl`` and the sites file it writes
+     - ``flow/bitslice.tcl`` and ``hawthorn_nse.sites.tsv``
+     - the script places the scripted registers and writes their sites
 
-The SRAMs have a typical timing view only, so their paths carry a 10% derate and every figure that rests on them is an estimate.
+The views are checked against the layout as follows.
 
-Clock and reset
----------------
+- ``scripts/check_lef.py`` holds the LEF to the routed DEF: size, origin, every pin's name, direction, layer, shape and edge, and obstruction cover of M1 to M7.
+- ``scripts/check_liberty.py`` holds each corner's model to the layout timed with that corner's cells and parasitics, at 28 sampled ports (every scalar port but ``clk`` and the lowest, middle and highest bit of each bus). It compares input setup and hold and output clock-to-output, rising and falling, within 1 ps or 1% of the arc.
+- Sign-off's ``drc`` and ``lvs`` read the GDS, and its ``gatesim`` runs every bench run on the netlist of the final layout.
 
-The block has one clock pin, ``clk``, on the north edge.
-The parent drives it at 943 ps in functional mode and at 4 ns during scan shift.
-The port budgets are counted from the mean arrival of the clock at the block's registers, so the parent balances its tree to the insertion delay that the timing models give.
-
-``rst_n`` enters a two-stage synchronizer and can be driven at any phase.
-The parent holds it low for at least 4 cycles of a running clock.
-After every reset the source of ``s_axis`` sends one configuration packet with the no-op bit set before its next real packet, because the ingest discards up to the first TLAST after reset.
+Both scripts run in ``make signoff``, and each was seen to fail on the bad inputs in ``tests/cases/``.
 
 Pins
 ----
 
-Pins are placed by interface, and the parent's routing should reach them from the same side.
+Pins stand on the edge of their interface, so the parent's routing should reach them from that side.
+The north and south pins are on M5 and the west and east pins on M4, each at the die edge.
+The clock pin is at the centre of the north edge.
+
+.. include:: pins.rst
+
+The sample bus pins pair up by row, two bits to a row, in bit order from the bottom, at the height of the pass-through column behind them.
+The sample bus has two register stages on ``clk`` inside the block, so the FFT and the MIMO equalizer see a fixed latency of two cycles.
+
+Clock
+-----
+
+The block has one clock pin, ``clk``, driven at 943 ps in functional mode (``core_clk``) and at 4 ns during scan shift (``scan_clk``).
+The block's tree starts at the pin and reaches every register and the six SRAM clock pins.
+
+.. list-table:: Clock arrival at the registers (run ``record_4cea7b2``, ``scripts/check_clock_tree.py``)
+   :header-rows: 1
+
+   * - corner
+     - mean insertion (ps)
+     - largest insertion (ps)
+     - skew (ps)
+     - SRAMs after the mean register (ps)
+   * - SS
+     - 200.6
+     - 215.9
+     - 22.7
+     - up to +19.7
+   * - TT
+     - 148.2
+     - 161.3
+     - 18.5
+     - up to +18.9
+   * - FF
+     - 119.3
+     - 131.9
+     - 18.2
+     - up to +18.8
+
+Port budgets
+------------
+
+The port budgets are counted from the mean clock arrival at the block's registers, which is the mean insertion above.
+The parent balances its tree so that the block's ``clk`` pin is reached that much earlier than the registers that talk to the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - north
-     - ``s_axis_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``
-   * - south
-     - ``m_axis_*``, ``scan_out[15:0]``
-   * - west
-     - ``sample_bus_in[287:0]``, at the height of the feedback SRAM group
-   * - east
-     - ``sample_bus_out[287:0]``, above the output SRAMs
+   * - interface
+     - parent's share, each way
+     - the block's share at SS
+   * - ingest (``s_axis_*``)
+     - 380 ps
+     - the rest of the 943 ps period, less uncertainty
+   * - output stream (``m_axis_*``)
+     - 450 ps
+     - the same
+   * - sample bus
+     - 470 ps
+     - the same
+   * - scan ports
+     - 236 ps (a quarter of the period)
+     - the same
 
-The sample bus has two register stages on ``clk`` inside the block, so the FFT and the MIMO equalizer see a fixed latency of two cycles.
-Its budget is 470 ps outside the block at each end.
+The parent's own path to or from the pin, from its register's clock to the pin with its own wire, must fit in its share at the slow corner, with 5% of derate, 28 ps of setup and 8 ps of hold uncertainty.
+Each input of the block is buffered once at the pin, and sign-off assumed a BUFx4 driving it and a 10 fF load on each output.
+``rst_n`` enters a two-stage synchronizer and needs only to arrive within one period, at any phase.
+
+The timing models carry no derate on their clock-to-output arcs, while their setup and hold tables already include the block's own derates.
+A parent that times the block through the models must therefore put its 5% cell derate on the block's instance for delays, but not on its checks.
+The model gives ``rst_n`` a plain setup arc and no hold arc, so the parent sets the one-period bound on ``rst_n`` itself.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous, and the parent holds it low for at least 4 cycles of a running clock.
+``s_axis_tready`` and ``m_axis_tvalid`` stay low from the third edge after ``rst_n`` is first sampled low to the third edge after it is sampled high again, and the first transfer can complete at the fourth.
+After every reset the ingest discards beats up to and including the first TLAST, so the source of ``s_axis`` sends one configuration packet with the no-op bit (bit 63) set before its next real packet.
+Every output packet starts with a status beat marked by ``m_axis_tuser`` = 1, and the sink starts a new packet there, dropping any packet cut by the reset.
+The sample bus has no reset and keeps running.
 
 Power
 -----
 
-Signal routing stays on M1 to M7.
-The block's grid has straps on M8 (horizontal) and M9 (vertical), and the parent feeds it on M9 at bump sites 50 um apart per net.
-The sign-off limit of 3% static drop is the block's own share.
-The parent's grid drop down to these M9 straps adds to it, so the SoC's budget for the block's supply must leave room for both.
+Power on the sustained workload of the testbench is 61.9 mW at TT (run ``record_4cea7b2``), of which 35.9 mW is the SRAMs.
+The SRAMs have no power figures of their own beyond their Liberty view, so the figure counts 3 mW for each of them, as the specification sets for IR analysis, and the power and drop figures are estimates.
+
+The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (vertical), 1.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pattern
+   * - M8
+     - VDD and VSS straps alternating every 10 um from y = 7.16 um, joined over the SRAMs by bridges
+   * - M9
+     - VDD and VSS straps alternating every 4.992 um from x = 3.520 um (VDD first), across the whole die height
+   * - rails
+     - a via stack from M2 to M9 at least every 10 um along each rail, with M7 jumpers where an M8 strap of the other net covers the rail
+
+Static drop was analysed with the supply held ideal at the bump sites that the parent is expected to provide.
+Each net has a site every 50 um in both directions, and each site is given as points 4 um apart on the M9 straps under a 16 um pad, 80 points a net in all (``signoff/power_sources.toml``, written by the power grid stage).
+The drop is 2.67% on VDD and 2.10% on VSS at SS against the 3% limit.
+
+That limit is the block's own share.
+The parent's grid and bumps drop further before they reach the M9 straps, and the two add.
+The SoC's supply budget for the block must therefore leave room for the parent's own drop on top of the block's 2.7%, and the parent's bumps or top straps must reach the M9 straps at the sites above, or nearer, to keep the block's share as analysed.
+The parent may route nothing over the block on M1 to M9.
 
 Scan
 ----
 
-Sixteen scan chains run from ``scan_in[n]`` on the north edge to ``scan_out[n]`` on the south edge.
-``scan_en`` high selects shift and opens every clock gate.
-The chains are stitched by location after the first global placement, so their order is given by the netlist, not by the RTL.
+Sixteen scan chains run from ``scan_in[n]`` on the north edge to ``scan_out[n]`` on the south edge, with 681 or 682 flops each (10,909 in all).
+``scan_en`` high selects shift and opens every clock gate, and shift is timed at 4 ns.
+The chains are stitched by location after the first global placement, so their order comes from the netlist, not from the RTL.
+The scan flops have an inverting output, so a chain can invert the data between scan-in and scan-out, and the pattern tool must read the chain order and inversions from the netlist.
+``scan_en`` is low in functional mode, and the pass-through registers sit on the chains like every other register.
+``scripts/scan_shift_sim.py`` shifts patterns through all 16 chains of the routed netlist (``make scan-sim``).
+
+Typical-only SRAM view
+----------------------
+
+The kit's SRAM has a typical timing view only.
+Every path through an SRAM is timed with that view at every corner, with 10% derate in place of 5%, and is an estimate.
+This covers the SRAM read data into the register file and the output stream, and the SRAM address, data and enable inputs with their hold buffers.
+Power and drop rest on 3 mW for each SRAM.
+
+Not checked
+-----------
+
+- Antennas: the kit's technology LEF has no antenna rules, so none were checked or repaired.
+- The SDC and SPEF views are written with the models but not compared with anything.
+- The timing models were compared at 28 ports and at one slew and one load, not at every port and table point.
+- Electromigration, dynamic drop and crosstalk were not analysed.
+- Timing of the block inside the parent (flat, with the parent's tree) is the parent's check.

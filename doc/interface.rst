@@ -426,8 +426,8 @@ Throughput
 ----------
 
 Every tone runs the same program, so a tone takes the same number of cycles whatever its masks.
-The budgets are 384 cycles a tone at ``LANES`` = 4, which is the built configuration, and 640 cycles at ``LANES`` = 2.
-The results are the same at both settings.
+The budget is 384 cycles a tone.
+The block is built with two lanes, and the results would be the same at four.
 
 The workload run of the testbench sends full tones with ``m_axis_tready`` held high and the ingest never starved, and prints two figures.
 
@@ -436,7 +436,7 @@ The workload run of the testbench sends full tones with ``m_axis_tready`` held h
 
    * - figure
      - definition
-     - limit at ``LANES`` = 4
+     - limit
    * - ``FIGURE tone_cycles N``
      - largest interval in cycles between the transfers of the last beats of two successive tones, taken for each tone from the second on
      - 384
@@ -447,8 +447,11 @@ The workload run of the testbench sends full tones with ``m_axis_tready`` held h
 The sign-off goals ``bench_tone_cycles`` and ``bench_channel_cycles`` take these two figures.
 
 The solver starts when the first bank closes, after 32 tones of 17 beats (544 cycles).
-At the budget of 384 cycles a tone (96,000 for 250 tones) the channel stays below about 96,600 cycles, 9% inside the limit, and the workload run measured 66,075 (run ``record_fd8d4c9``).
-At ``LANES`` = 2 the 640-cycle budget alone would allow about 160,500 cycles, above the limit, and the 2-lane build measured 92,821 (``scripts/bench_lanes2.sh``).
+At the budget of 384 cycles a tone (96,000 for 250 tones) the channel stays below about 96,600 cycles, 9% inside the limit.
+The workload run measured 369 cycles a tone and 92,821 cycles a channel (run ``record_4cea7b2``).
+
+With ``m_axis_tready`` held high, a tone's last output beat comes within 512 cycles of the later of the beat that closed its bank and the last output beat of the tone before it (specification, Preload of the next tone).
+A tone therefore never waits for the next sounding, for a later configuration packet or for slow feedback.
 
 Pass-through
 ------------

@@ -201,7 +201,7 @@ Both widths came out higher because the I/O units are larger than planned, and I
 
 Note that ``LANES`` = 2 works against the throughput goals.
 At about 460 cycles a tone (the plan's estimate, not measured) a channel of 250 tones takes about 115,000 cycles, above the limit of 106,044 cycles for ``bench_channel_cycles``, which does not depend on ``LANES``.
-The measured tone time at ``LANES`` = 2 comes from ``make bench-lanes2``, which was not run for this record.
+The measured tone time at ``LANES`` = 2 came from ``make bench-lanes2``, which was not run for this record. That target went when the block was built at 2 lanes, whose own bench now measures it.
 
 Equivalence
 -----------
