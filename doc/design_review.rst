@@ -35,7 +35,7 @@ Findings on the plan
      - The ingest keeps one current configuration in stream order, a bank copies it at its first tone, and a configuration packet closes an open bank that holds tones (specification, Configuration order).
      - ``test=config`` with configuration before a sounding, in mid-bank and at a bank boundary, checked against the model applying it in stream order
    * - 4
-     - The kit's scan flops have no reset pin, so asynchronous assertion cannot be built. With a synchronous reset, ``s_axis_tready`` stayed high through the synchronizer and fan-out delay, beats were taken at the edge at which the ingest was reset, and ``m_axis_tvalid`` offered beats from logic in reset.
+     - The PDK's scan flops have no reset pin, so asynchronous assertion cannot be built. With a synchronous reset, ``s_axis_tready`` stayed high through the synchronizer and fan-out delay, beats were taken at the edge at which the ingest was reset, and ``m_axis_tvalid`` offered beats from logic in reset.
      - serious
      - Reset is synchronous throughout. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge A+3 to edge B+3, ``rst_n`` must stay low for at least 4 cycles, and a cut packet is discarded by a stated rule (specification, Reset).
      - ``test=reset`` with reset in mid-packet on the ingest, in mid-tone and mid-packet on the output, and a transfer offered in the first cycle after reset ends
@@ -104,7 +104,7 @@ Two findings stand.
      - Tone 249 ends a sounding in bank 7 while bank 0 is empty and filled by the ingest. A preload that waits for the next tone would hold tone 249 until the next sounding (about 1,060,000 cycles later at 1 ms, or for ever), and one that doesn't wait would read a bank being written. The same threatens the last tone before a configuration packet and tone 31 of a bank when feedback arrives slower than the solver.
      - serious
      - None in the design, which already follows the preload rule (readiness sampled once, no preload unless the next tone is in a closed bank). The specification now bounds every tone's last beat to 512 cycles after the later of its bank's closing beat and the tone before.
-     - a monitor in every bench run that finds each bank's closing beat from the ingest stream and fails a tone past the bound, and three directed runs: ``test=idle`` (soundings of 250, 64 and 1 tones, each followed by an idle stream), ``test=reconfigure`` (configuration packets closing partly filled banks, and a no-op that must not) and ``test=slow`` (feedback at 450 to 600 cycles a tone across three banks). Worst latency 408 cycles, and every tone bit-exact. Each run failed on an RTL copy whose preload waits for the next tone.
+     - a monitor in every bench run that finds each bank's closing beat from the ingest stream and fails a tone past the bound, and three directed runs: ``test=idle`` (soundings of 250, 64 and 1 tones, each followed by an idle stream), ``test=reconfigure`` (configuration packets closing partly filled banks, and a no-op that must not) and ``test=slow`` (feedback at 450 to 600 cycles a tone across three banks). Worst latency 408 cycles and every tone bit-exact in run ``record_4cea7b2``, and each run failed on an RTL copy whose preload waits for the next tone (``runs/record_4cea7b2.rst``, Bench).
    * - 15
      - Superseded 4-lane figures (460 cycles a tone against a 640-cycle budget at 2 lanes, a 209 x 149 um core, chains of 470 flops) would give wrong limits at the new width. A channel limit taken from the 640-cycle budget would pass 115,000 cycles.
      - moderate
@@ -115,7 +115,7 @@ Second reading of the plan
 --------------------------
 
 A second reading of the plan, against the drafted specification, found three more cases.
-Each of them held for the plan.
+Each of them was a fault of the plan, and each is fixed.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ None of them is committed.
      - how it is made
    * - layout
      - ``hawthorn_nse.gds``
-     - the final DEF streamed with the kit's cell layouts by ``flow/gds.py``. The SRAMs are black boxes, since the kit has no layout for them.
+     - the final DEF streamed with the PDK's cell layouts by ``flow/gds.py``. The SRAMs are black boxes, since the PDK has no layout for them.
    * - abstract
      - ``hawthorn_nse.lef``
      - written from the final database, with obstructions over the whole die on M1 to M9
@@ -32,7 +32,7 @@ None of them is committed.
      - written from the final database, without fill, decap and tap cells
    * - parasitics
      - ``hawthorn_nse.slow.spef``, ``.typical.spef``, ``.fast.spef``
-     - extracted with the kit's rules in the session of each model
+     - extracted with the PDK's rules in the session of each model
    * - constraints
      - ``hawthorn_nse.func.sdc``, ``hawthorn_nse.shift.sdc``
      - each mode's constraints as read on the final layout
@@ -46,7 +46,7 @@ The views are checked against the layout as follows.
 - ``scripts/check_liberty.py`` holds each corner's model to the layout timed with that corner's cells and parasitics, at 28 sampled ports (every scalar port but ``clk`` and the lowest, middle and highest bit of each bus). It compares input setup and hold and output clock-to-output, rising and falling, within 1 ps or 1% of the arc.
 - Sign-off's ``drc`` and ``lvs`` read the GDS, and its ``gatesim`` runs every bench run on the netlist of the final layout.
 
-Both scripts run in ``make signoff``, and each was seen to fail on the bad inputs in ``tests/cases/``.
+Both scripts run in ``make signoff``, and each was seen to fail on the bad inputs in ``tests/cases/`` (``runs/release_84324c8.rst``).
 
 Pins
 ----
@@ -135,8 +135,8 @@ The sample bus has no reset and keeps running.
 Power
 -----
 
-Power on the sustained workload of the testbench is 61.9 mW at TT (run ``record_4cea7b2``), of which 35.9 mW is the SRAMs.
-The SRAMs have no power figures of their own beyond their Liberty view, so the figure counts 3 mW for each of them, as the specification sets for IR analysis, and the power and drop figures are estimates.
+Power on the sustained workload of the testbench is 61.9 mW at TT (run ``record_4cea7b2``), of which 35.9 mW is the SRAMs, their Liberty figures plus 3 mW each, which the requirements set for IR analysis.
+The SRAMs' figures rest on their typical view and that basis, so the power and drop figures are estimates.
 
 The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (vertical), 1.6 um wide.
 
@@ -174,7 +174,7 @@ The scan flops have an inverting output, so a chain can invert the data between 
 Typical-only SRAM view
 ----------------------
 
-The kit's SRAM has a typical timing view only.
+The PDK's SRAM has a typical timing view only.
 Every path through an SRAM is timed with that view at every corner, with 10% derate in place of 5%, and is an estimate.
 This covers the SRAM read data into the register file and the output stream, and the SRAM address, data and enable inputs with their hold buffers.
 Power and drop rest on 3 mW for each SRAM.
@@ -182,7 +182,7 @@ Power and drop rest on 3 mW for each SRAM.
 Not checked
 -----------
 
-- Antennas: the kit's technology LEF has no antenna rules, so none were checked or repaired.
+- Antennas: the PDK's technology LEF has no antenna rules, so none were checked or repaired.
 - The SDC and SPEF views are written with the models but not compared with anything.
 - The timing models were compared at 28 ports and at one slew and one load, not at every port and table point.
 - Electromigration, dynamic drop and crosstalk were not analysed.

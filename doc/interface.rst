@@ -144,7 +144,7 @@ An output marked "none" is a data output with no reset, and its value then has n
      - scan chain outputs, driven low until the chains are stitched
 
 The stream and sample-bus outputs are driven by registers, and no path runs from an input port to an output port without a register.
-Every input lands in a register, with one exception. ``m_axis_tready`` drives the load enables of the output register and its skid buffer directly, because a sink's ready must take effect at the same edge under AXI4-Stream, so it fans out to about 400 register pins through a buffer tree.
+Every input lands in a register, with two exceptions. ``scan_en`` is a test control that drives the scan multiplexers and clock gates directly. ``m_axis_tready`` drives the load enables of the output register and its skid buffer directly, because a sink's ready must take effect at the same edge under AXI4-Stream, so it fans out to about 400 register pins through a buffer tree.
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` carry meaning only while ``m_axis_tvalid`` is high.
 
 Port timing
@@ -493,7 +493,7 @@ In both cases the first real packet after the no-op is read as a packet, and the
 Scan
 ----
 
-Full scan has 16 chains of 736 or 737 flops, stitched by location from north to south.
+Full scan has 16 chains of 681 or 682 flops, stitched by location from north to south.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 In shift mode ``clk`` runs at 4 ns and ``scan_en`` is high, which selects shift on all scan flops and opens all clock gates.
 ``scan_en`` must be low in functional mode.
@@ -525,7 +525,7 @@ The table lists each place where two requests can meet on one address or resourc
    * - Load against lane result on the register file's write port
      - They cannot meet. Every writer reaches the write port at the same latency after issue, and issue is in order, one operation at a time. An RTL assertion checks for a second write in one cycle.
    * - Last tone of a sounding against a next tone that is not ready
-     - Before the first preload the sequencer samples once whether the next tone is ready in a closed bank. If it is, all words of the next tone are preloaded. If not, no word is preloaded, the current tone finishes at once, and the next tone loads all of its words before its first energy operation. The results do not depend on when the next tone arrives.
+     - Before the first preload the sequencer samples once whether the next tone is ready in a closed bank. If it is, the next tone's foreign words are preloaded during the current own sweep and its own words follow the last read of w_k. If not, no word is preloaded, the current tone finishes at once, and the next tone loads all of its words before its first energy operation. The results do not depend on when the next tone arrives.
    * - Reset against an ingest packet in flight
      - The packet is cut and its tone discarded. The ingest discards up to and including the first TLAST after the reset, and the no-op rule under Reset restores the framing.
    * - Reset against an output packet in flight

@@ -10,8 +10,8 @@ The first mutants run on the bench of commit 97d66c9 caught 26 of 30 mutants ove
      - what it changes at the ports
      - answer
    * - ``nse_sequencer.sv:424``, ``next_ready`` stuck at 0
-     - no tone is preloaded, so every tone loads all 16 words after the one before. The interval between two tones' last output beats stays at 276 cycles for every arrival time of the next tone, against 261 when it was ready.
-     - ``test=drain`` records the interval for each arrival delay of the next sounding (0 to 400 cycles) and fails unless one step of one cycle lengthens it by at least 8 cycles, the eight foreign words that the preload rule moves into the current tone. The design's step is 15 cycles, the mutant's largest 1.
+     - no tone is preloaded, so every tone loads all 16 words after the one before. At 4 lanes the interval between two tones' last output beats stayed at 276 cycles for every arrival time of the next tone, against 261 when it was ready.
+     - ``test=drain`` records the interval for each arrival delay of the next sounding (0 to 400 cycles) and fails unless one step of one cycle lengthens it by at least 8 cycles, the eight foreign words that the preload rule moves into the current tone. At 4 lanes the design's step was 15 cycles and the mutant's largest 1.
    * - ``nse_ingest.sv:156``, a constant of the header decode inverted
      - after a reset that cuts a tone whose last beat is still missing, the ingest stays at word 15 and lets a stale copy of the cut tone out after the reset
      - ``test=reset`` adds a reset while the ingest waits for a tone's last beat, followed by a three-tone sounding

@@ -19,7 +19,8 @@ Verdict
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS hawthorn_nse: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every check passed, and frozen, antenna, levels, faults and record (with ``--record``) did not apply.
+Every sign-off check passed, and frozen, antenna, levels, faults and record (with ``--record``) did not apply.
+Of the project's own checks, all passed but the three timing-model checks.
 
 .. code-block:: text
 
@@ -156,28 +157,54 @@ Sign-off's own worst setup path is the second one, at +34.3 ps.
      - 1
      - the same
 
-In ``shift`` at SS the worst path is ``rst_n`` into ``u_reset_sync.stage1_n``, +875.2 ps against its one-period bound, with one buffer between.
+In ``shift`` at SS the worst path is ``rst_n`` into ``u_reset_sync.stage1_n``, +875.2 ps against its one-period bound (+875.3 ps in sign-off), with one buffer between.
 The worst path timed by ``scan_clk`` runs from ``m_axis_tready`` to ``u_output_stream.m_axis_tdata[16]`` with 2,615.8 ps to spare (depth 6), because the shift period is 4 ns.
 
 Global route
 ------------
 
-.. code-block:: text
+.. list-table:: Global route after repair
+   :header-rows: 1
 
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   M2              551811         84791           15.37%             1 /  0 / 223
-   M3              827718        168111           20.31%             0 /  0 /  0
-   M4              612769        200156           32.66%             2 /  0 / 196
-   M5              823348        110501           13.42%             0 /  0 /  0
-   M6              554455        217754           39.27%             2 /  0 / 1052
-   M7              534179         69812           13.07%             0 /  0 /  0
-   Total          3904280        851125           21.80%             5 /  0 / 1471
-   [INFO GRT-9010] 1253 gcell edges exceed the adjusted capacity by 1471 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (116.3, 62.7) (118.6, 65.0) um: 100% of what detailed routing can fill; 0.0% of the die is above 100%.
+   * - layer
+     - usage
+     - gcell edges over the adjusted capacity
+   * - M2
+     - 15.4%
+     - 223
+   * - M3
+     - 20.3%
+     - 0
+   * - M4
+     - 32.7%
+     - 196
+   * - M5
+     - 13.4%
+     - 0
+   * - M6
+     - 39.3%
+     - 1,052
+   * - M7
+     - 13.1%
+     - 0
+   * - all
+     - 21.8%
+     - 1,471 tracks over on 1,253 edges
 
 The congestion is counted against the capacity less the 25% kept for detailed routing, and no edge lacks real tracks.
-Most of it is on M6, which carries the 288 pass-through wires over the feedback group, and the tightest spot is at the south edge of bank 1's own SRAM, where the register-file strip meets the SRAM read data.
+Most of it is on M6, which carries the 288 pass-through wires over the feedback group.
+The tightest gcells, at (116.3, 62.7) to (118.6, 65.0) um, are at the south edge of bank 1's own SRAM, where the register-file strip meets the SRAM read data, and no gcell is above what detailed routing can fill.
 Detailed routing ended with 0 violations.
+
+Bench
+-----
+
+The bench check ran the 15 runs of design.json and passed, with tone_cycles 369 and channel_cycles 92,821.
+The latency monitor's worst figure was 408 cycles against the bound of 512, in ``test=slow``, and every tone matched the model bit for bit.
+Before this run the monitor and the three directed runs were seen to fail on two RTL copies under build/, run with the same bench and not kept:
+
+- a preload that waits for the next tone: ``test=idle`` failed at tone 249 ("has not left 513 cycles after the tone before"), ``test=reconfigure`` at tone 70, the last tone before a configuration packet, ``test=slow`` at tone 31 and ``test=workload`` at tone 249;
+- a no-op configuration that closes a bank: ``test=reconfigure`` failed with "tone 76 left before the beat that closes its bank".
 
 ECO
 ---

@@ -1,8 +1,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 source $flow_dir/procs.tcl
 
-# The worst paths of one mode at one corner on the final layout, with the flow's own extraction, for the run
-# records. MODE is func or shift, CORNER slow or fast, and PATHS the number of endpoints to list.
+# MODE AND CORNER
 set mode [setting_from_env MODE func]
 set corner [setting_from_env CORNER slow]
 set count [setting_from_env PATHS 5]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Prints one line a path of an OpenSTA report_checks report: slack, start, end, logic depth, launch and capture clock arrival."""
 import re
 import sys
 
