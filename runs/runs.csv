@@ -17,3 +17,5 @@ synth_de6dc0a,de6dc0a,synth,0.001,0.000,not timed,,,6392.8,41355,"LANES 2, froze
 place_5fd3bb6,5fd3bb6,detail_place,0.0483,0.000,not timed,,,7646.7,46441,"first 2-lane placement; ideal clocks; SLVT 9.8%; floorplan check 21 of 21 after the M9 offset change (rail_feeds failed at 10.194 um before it); runs/lanes2_layout.rst"
 route_5fd3bb6,5fd3bb6,route,0.01118,0.000,0.01514,0,0,7962.5,49808,"global route estimate after repair; 1253 gcell edges over the adjusted capacity, none short of tracks; sign-off slack check +34.3 ps setup, +9.3 ps hold; runs/lanes2_layout.rst"
 signoff_5fd3bb6,5fd3bb6,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"whole sign-off in the working tree: SIGNOFF FAIL on record only (4-lane figures recorded); mutant 20 survives; runs/lanes2_layout.rst"
+record_4cea7b2,4cea7b2,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 29 checks; cells without the 4709 taps and end caps; IR 2.67% VDD, 2.10% VSS; power 61.9 mW; own checks pass but the three timing-model checks (m_axis_tready setup 12.8 ps over); runs/record_4cea7b2.rst"
+release_84324c8,84324c8,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"signoff run --release on the build of record_4cea7b2 with the models rewritten: SIGNOFF PASS, 30 checks; own checks all pass; runs/release_84324c8.rst"
