@@ -8,13 +8,9 @@ import sys
 
 import klayout.db as db
 
-EDGE_LAYERS = {"north": "vertical", "south": "vertical", "west": "horizontal", "east": "horizontal"}
+from def_orientation import ORIENTATIONS
 
-# DEF orientations as maps of a shape's offset from the pin's placement point
-ORIENTATIONS = {
-    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
-}
+EDGE_LAYERS = {"north": "vertical", "south": "vertical", "west": "horizontal", "east": "horizontal"}
 
 
 class Unreadable(Exception):

@@ -3,11 +3,9 @@ import argparse
 import re
 import sys
 
+from def_orientation import ORIENTATIONS
+
 EDGES = ("north", "south", "west", "east")
-ORIENTATIONS = {
-    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
-}
 
 
 class Unreadable(Exception):
