@@ -8,13 +8,9 @@ import sys
 
 import klayout.db as db
 
-from def_orientation import ORIENTATIONS
+from def_pins import ORIENTATIONS, Unreadable, read_pins_section
 
 EDGE_LAYERS = {"north": "vertical", "south": "vertical", "west": "horizontal", "east": "horizontal"}
-
-
-class Unreadable(Exception):
-    pass
 
 
 def read_settings(path):
@@ -128,25 +124,7 @@ def read_lef(path, units):
 
 
 def read_def(path):
-    # The header and the PINS section, which come before the components.
-    header, section = [], None
-    try:
-        with open(path) as stream:
-            for line in stream:
-                if section is not None:
-                    if re.match(r"\s*END\s+PINS\b", line):
-                        break
-                    section.append(line)
-                elif re.match(r"\s*PINS\s+\d+\s*;", line):
-                    header.append(line)
-                    section = []
-                else:
-                    header.append(line)
-            else:
-                raise Unreadable(f"{path} has no complete PINS section")
-    except OSError as error:
-        raise Unreadable(f"cannot read {path}: {error.strerror}")
-    text = "".join(header)
+    text, statements = read_pins_section(path)
     design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
@@ -155,12 +133,7 @@ def read_def(path):
         raise Unreadable(f"{path} lacks its DESIGN, UNITS or rectangular DIEAREA")
 
     pins = {}
-    for statement in "".join(section).split(";"):
-        words = statement.replace("(", " ").replace(")", " ").split()
-        if not words:
-            continue
-        if words[0] != "-" or len(words) < 2:
-            raise Unreadable(f"{path}: cannot read the pin '{' '.join(words)[:80]}'")
+    for _, words in statements:
         name = words[1]
         pin = {"direction": None, "use": "SIGNAL", "shapes": {}}
         pins[name] = pin

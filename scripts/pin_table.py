@@ -3,48 +3,23 @@ import argparse
 import re
 import sys
 
-from def_orientation import ORIENTATIONS
+from def_pins import ORIENTATIONS, Unreadable, read_pins_section
 
 EDGES = ("north", "south", "west", "east")
 
 
-class Unreadable(Exception):
-    pass
-
-
 def read_pins(path):
     # The die and every signal pin of a DEF as (name, direction, layer, box), in database units.
-    header, section = [], None
-    try:
-        with open(path) as stream:
-            for line in stream:
-                if section is None:
-                    header.append(line)
-                    if re.match(r"\s*PINS\s+\d+\s*;", line):
-                        section = []
-                elif re.match(r"\s*END\s+PINS\b", line):
-                    break
-                else:
-                    section.append(line)
-            else:
-                raise Unreadable(f"{path} has no complete PINS section")
-    except OSError as error:
-        raise Unreadable(f"cannot read {path}: {error.strerror}")
-    text = "".join(header)
+    text, statements = read_pins_section(path)
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
     if not (units and die):
         raise Unreadable(f"{path} lacks its UNITS or rectangular DIEAREA")
 
     pins = []
-    for statement in "".join(section).split(";"):
-        words = statement.replace("(", " ").replace(")", " ").split()
-        if not words:
-            continue
+    for statement, words in statements:
         use = re.search(r"\+\s*USE\s+(\w+)", statement)
         direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement)
-        if words[0] != "-" or len(words) < 2:
-            raise Unreadable(f"{path}: cannot read the pin '{' '.join(words)[:80]}'")
         if use and use.group(1) != "SIGNAL":
             continue
         layers = [index for index, word in enumerate(words) if word == "LAYER"]
