@@ -12,7 +12,7 @@ The block holds six 256 x 128 SRAMs and two complex multiply-accumulate lanes, i
 Release 1.0 is the design, layout flow and configuration of commit 84324c8, signed off at the specification's targets.
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone built the block and gave SIGNOFF PASS (run `record_4cea7b2`), and `signoff run signoff/hawthorn_nse.toml --release` on the same build, at commit 84324c8, gave SIGNOFF PASS with 30 checks passed (run `release_84324c8`).
 The project's own checks passed on that build once its timing models had been rewritten, and signoff/pending is empty.
-Later commits change documents, run records and the shared DEF orientation map of two view scripts (commit 55d4593), which were checked again on the same views.
+Later commits change documents, run records and two view scripts, which now share one DEF reader (commits 55d4593 and e6bfd3b) and were checked again on the same views.
 The weaknesses that remain are listed in [runs/release_84324c8.rst](runs/release_84324c8.rst).
 
 ## Targets and results
