@@ -85,8 +85,8 @@ figure = "bench_channel_cycles"
 max = 106044
 
 # OUTLINE
-# Two-lane build at 48% starting utilization and about 1.4:1, frozen with the RTL.
+# Frozen with the two-lane RTL at 48% starting utilization: die 210.384 x 151.200 um.
 [[goal]]
 figure = "die_area_um2"
-min = 31000
-max = 32500
+min = 31809
+max = 31811
