@@ -28,12 +28,21 @@ endef
 # The netlist, the reports and the equivalence job all come from one gatesyn run of tools/synth.tcl.
 SYNTH_OPTIONS = top=$(TOP) $(SYNTH_VERSION)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	rm -rf $(SYNTH_DIR)/equiv $(SYNTH_DIR)/reports
-	TOP=$(TOP) THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC=$(SDC) RTL_FILES="$(RTL_FILES)" \
-	$(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+# synthesize(folder, RTL files)
+define synthesize
+	@test -n "$(2)" || { echo "design.json lists no RTL files"; exit 1; }
+	rm -rf $(1)/equiv $(1)/reports
+	TOP=$(TOP) THREADS=$(THREADS) SYNTH_DIR=$(1) SDC=$(SDC) RTL_FILES="$(2)" \
+	$(SYNTH) tools/synth.tcl 2>&1 | tee $(1)/synth.log
 	@test -s $@
+endef
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# The patched copy of release 1.1, with the same script and settings.
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real folder
@@ -122,16 +131,18 @@ $(SCAN_SIM_DIR)/passed: $(SCAN_NETLIST) $(BUILD_DIR)/scan_stitch/chains.tsv scri
 	touch $@
 
 # FOUR-STATE RESET CHECK
-# The RTL and the synthesized netlist, each with the SRAM model. XCHECK_RTL may name a copy of the RTL files.
+# The RTL and the synthesized netlist, each with the SRAM model. XCHECK_RTL and XCHECK_NETLIST may name those of
+# another release.
 XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
-$(XCHECK_DIR)/passed: $(XCHECK_RTL) $(SYNTH_NETLIST) tb/fakeram_256x128.sv tests/reset_xcheck_tb.sv FORCE
+$(XCHECK_DIR)/passed: $(XCHECK_RTL) $(XCHECK_NETLIST) tb/fakeram_256x128.sv tests/reset_xcheck_tb.sv FORCE
 	rm -f $@
 	@mkdir -p $(XCHECK_DIR)
 	$(SIM) sim $(SIM_OPTIONS) --top reset_xcheck_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tb/fakeram_256x128.sv $(XCHECK_RTL) tests/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/rtl.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log
-	$(call rvt_copy,$(SYNTH_NETLIST),$(XCHECK_DIR)/netlist_rvt.v)
+	$(call rvt_copy,$(XCHECK_NETLIST),$(XCHECK_DIR)/netlist_rvt.v)
 	$(SIM) sim $(SIM_OPTIONS) --top reset_xcheck_tb $(addprefix -v ,$(CELL_MODEL_FILES)) \
 	  tb/fakeram_256x128.sv $(XCHECK_DIR)/netlist_rvt.v tests/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/netlist.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
