@@ -122,6 +122,7 @@ $(SCAN_SIM_DIR)/$(SCAN_STAGE)/$(TOP).v: $(BUILD_DIR)/$(SCAN_STAGE)/$(TOP).odb $(
 
 $(SCAN_SIM_DIR)/passed: $(SCAN_NETLIST) $(BUILD_DIR)/scan_stitch/chains.tsv scripts/scan_shift_sim.py tests/scan_shift_tb.sv FORCE
 	rm -f $@
+	@mkdir -p $(SCAN_SIM_DIR)
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(BUILD_DIR)/scan_stitch/chains.tsv \
 	  --models $(CELL_MODELS) --out $(SCAN_SIM_DIR)/chains.svh
 	$(call rvt_copy,$(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist_rvt.v)
