@@ -22,14 +22,53 @@ SCAN_SIM_DIR := build/scan_sim
 XCHECK_DIR := build/xcheck
 CI_DIR := build/ci
 
+# RELEASES
+# Release 1.0 is the layout that these scripts build from the RTL. Release 1.1 is that layout with the ECO in
+# eco/, made by flow/eco_dropped_masks.tcl on the 1.0 final database. RELEASE picks the layout that the GDS, the
+# views, the picture, the sign-off run and the layout checks below read.
+RELEASE ?= 1.0
+ECO_PATCH := eco/dropped_masks.patch
+ECO_BUILD_DIR := build/$(TOP)_eco
+ECO_SOURCE := $(ECO_BUILD_DIR)/source
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_BUILD_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_FINAL_DIR := $(ECO_BUILD_DIR)/final
+
+ifeq ($(RELEASE),1.0)
+LAYOUT_DIR := $(BUILD_DIR)
+PLACED_CHECK_STAGE := detail_place
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_NAME := $(TOP)
+SIGNOFF_INPUTS = $(SYNTH_NETLIST)
+OWN_DIR := build/signoff/own
+else ifeq ($(RELEASE),1.1)
+LAYOUT_DIR := $(ECO_BUILD_DIR)
+PLACED_CHECK_STAGE := eco_place
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_NAME := $(TOP)-eco
+SIGNOFF_INPUTS = $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+OWN_DIR := build/signoff/own_eco
+SCAN_SIM_DIR := build/scan_sim_eco
+SCAN_NETLIST := $(ECO_FINAL_DIR)/$(TOP).v
+XCHECK_DIR := build/xcheck_eco
+XCHECK_RTL = $(ECO_RTL_FILES)
+XCHECK_NETLIST := $(ECO_SYNTH_NETLIST)
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+LAYOUT_FINAL_DIR := $(LAYOUT_DIR)/final
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
 .PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) eco final gds views handoff picture
 .PHONY: bench scan-sim xcheck vt-share floorplan-check sites-check clock-check
-.PHONY: signoff signoff-run clean FORCE
-.PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: signoff signoff-release signoff-run clean FORCE
+.PHONY: eco-source eco-synth eco-layout
+.PHONY: ci ci-start ci-function ci-function-eco ci-flow ci-equiv ci-early ci-floorplan
 
 # STAMPS
 # A stamp holds the hash of a stage's inputs and options, and is rewritten only when that hash changes,
@@ -138,22 +177,64 @@ $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef: $(FINAL_DIR)/$(TOP).odb ;
 
+# RELEASE 1.1 SOURCES
+# A copy of the RTL, the bench and design.json with the patch applied, its paths moved to the copy.
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r design.json rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' $@
+
+$(ECO_RTL_FILES): $(ECO_DESIGN) ;
+
+# RELEASE 1.1 SYNTHESIS
+# The patched RTL with the 1.0 script and settings, as sign-off's reference for the ECO layout. The rule is in
+# tools/tools.mk.
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL_FILES) tools/synth.tcl $(SDC) /opt/signoff/sdc.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_OPTIONS))
+
+# RELEASE 1.1 LAYOUT
+# The ECO stage reads the 1.0 final database and writes the placed database (eco_place) and the finished one
+# (final) of 1.1. The floorplan and the register sites of 1.0 are linked in for the layout checks.
+ECO_LAYOUT_INPUTS := $(FINAL_DIR)/$(TOP).odb flow/eco_dropped_masks.tcl flow/finish.tcl $(LAYOUT_INPUTS)
+
+eco-layout: $(ECO_FINAL_DIR)/$(TOP).odb
+
+$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
+
+$(ECO_FINAL_DIR)/$(TOP).odb: $(ECO_FINAL_DIR)/inputs.sha256
+	ln -sfn ../$(TOP)/floorplan $(ECO_BUILD_DIR)/floorplan
+	ln -sfn ../$(TOP)/bitslice $(ECO_BUILD_DIR)/bitslice
+	$(call run_flow,flow/eco_dropped_masks.tcl,$(ECO_FINAL_DIR)/eco.log,BUILD_DIR=$(ECO_BUILD_DIR) \
+	  ECO_START=$(FINAL_DIR)/$(TOP).odb)
+	@test -s $@
+
+$(addprefix $(ECO_FINAL_DIR)/$(TOP).,def spef v): $(ECO_FINAL_DIR)/$(TOP).odb ;
+
+$(ECO_BUILD_DIR)/eco_place/$(TOP).def: $(ECO_FINAL_DIR)/$(TOP).odb ;
+
 # GDS
-GDS := $(FINAL_DIR)/$(TOP).gds
+GDS := $(LAYOUT_FINAL_DIR)/$(TOP).gds
 GDS_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout; print("klayout", klayout.__version__)' 2>/dev/null)
 
 gds: $(GDS)
 
-$(BUILD_DIR)/gds/inputs.sha256: $(FINAL_DIR)/$(TOP).def flow/gds.py FORCE
+$(LAYOUT_DIR)/gds/inputs.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).def flow/gds.py FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(GDS_VERSION))
 
-$(GDS): $(BUILD_DIR)/gds/inputs.sha256
-	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --out $@ 2>&1 | tee $(BUILD_DIR)/gds/gds.log
+$(GDS): $(LAYOUT_DIR)/gds/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_FINAL_DIR)/$(TOP).def --out $@ 2>&1 | tee $(LAYOUT_DIR)/gds/gds.log
 	@test -s $@
 
 # HAND-OFF VIEWS
 # One session a view: the abstract gives the LEF, netlist and both modes' SDC, and each corner its Liberty and SPEF.
-VIEW_DIR := $(BUILD_DIR)/views
+VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP).$(corner).lib)
 VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
@@ -162,15 +243,16 @@ VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS)
 
 views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
 
-$(VIEW_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb flow/views.tcl $(VIEW_TIMER_TCL) $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
+$(VIEW_DIR)/inputs.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).odb flow/views.tcl $(VIEW_TIMER_TCL) $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
-	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/abstract.log,VIEW=abstract SHIFT_SDC=$(SHIFT_SDC))
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/abstract.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=abstract SHIFT_SDC=$(SHIFT_SDC))
 	@test -s $@
 
 $(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/inputs.sha256
-	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/$*.log,VIEW=$* VIEW_TIMER_TCL=$(abspath $(VIEW_TIMER_TCL)))
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/$*.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=$* \
+	  VIEW_TIMER_TCL=$(abspath $(VIEW_TIMER_TCL)))
 	@test -s $@
 
 $(VIEW_ABSTRACT): $(VIEW_DIR)/$(TOP).lef ;
@@ -179,15 +261,15 @@ $(VIEW_SPEFS): $(VIEW_DIR)/$(TOP).%.spef: $(VIEW_DIR)/$(TOP).%.lib ;
 
 # HAND-OFF
 # The views, the GDS and the register sites of the placement script, with a checksum list.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_FILES := $(GDS) $(VIEW_FILES) $(BUILD_DIR)/bitslice/sites.tsv
 
 handoff: $(HANDOFF_DIR)/SHA256SUMS
 
-$(BUILD_DIR)/handoff.sha256: $(HANDOFF_FILES) FORCE
+$(LAYOUT_DIR)/handoff.sha256: $(HANDOFF_FILES) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/handoff.sha256
+$(HANDOFF_DIR)/SHA256SUMS: $(LAYOUT_DIR)/handoff.sha256
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(GDS) $(VIEW_FILES) $(HANDOFF_DIR)/
@@ -196,15 +278,15 @@ $(HANDOFF_DIR)/SHA256SUMS: $(BUILD_DIR)/handoff.sha256
 
 # PICTURE
 # The layout viewer draws 1,000 pixels wide. The copy for the README is scaled down to a palette image.
-PICTURE_DIR := $(BUILD_DIR)/picture
+PICTURE_DIR := $(LAYOUT_DIR)/picture
 
 picture: $(PICTURE_DIR)/$(TOP).png
 
-$(PICTURE_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).def flow/picture.tcl flow/settings.tcl FORCE
+$(PICTURE_DIR)/inputs.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).def flow/picture.tcl flow/settings.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PICTURE_DIR)/$(TOP).png: $(PICTURE_DIR)/inputs.sha256
-	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) PICTURE_STAGE=final PICTURE=$(PICTURE_DIR)/full.png \
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(LAYOUT_DIR) PICTURE_STAGE=final PICTURE=$(PICTURE_DIR)/full.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(PICTURE_DIR)/picture.log
 	magick $(PICTURE_DIR)/full.png -resize 640x -strip PNG8:$@
 
@@ -221,13 +303,13 @@ $(BUILD_DIR)/scan_stitch/chains.tsv: $(BUILD_DIR)/scan_stitch/$(TOP).odb ;
 xcheck: $(XCHECK_DIR)/passed
 
 # LAYOUT CHECKS
-CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_DIR := $(LAYOUT_DIR)/checks
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(foreach flavour,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(KIT_LEF_DIR)/fakeram_256x128.lef
 SLVT_MAX_PCT := 32
 
-vt-share: $(FINAL_DIR)/$(TOP).def
+vt-share: $(LAYOUT_FINAL_DIR)/$(TOP).def
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/check_vt_share.py --def $< $(addprefix --lef ,$(CELL_LEFS)) --max-pct $(SLVT_MAX_PCT) \
 	  2>&1 | tee $(CHECK_DIR)/vt_share.txt
@@ -235,36 +317,37 @@ vt-share: $(FINAL_DIR)/$(TOP).def
 # floorplan_check(stage): the floorplan, pin, tap, chain and site checks on the layout of that stage
 define floorplan_check
 	@mkdir -p $(CHECK_DIR)
-	BUILD_DIR=$(BUILD_DIR) PLACED_STAGE=$(1) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
+	BUILD_DIR=$(LAYOUT_DIR) PLACED_STAGE=$(1) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(CHECK_DIR)/floorplan_$(1).txt
 endef
 
 FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.tcl flow/settings.tcl $(BUILD_DIR)/floorplan/$(TOP).def \
   $(BUILD_DIR)/bitslice/sites.tsv
 
-floorplan-check: $(FLOORPLAN_CHECK_INPUTS) $(BUILD_DIR)/detail_place/$(TOP).def
-	$(call floorplan_check,detail_place)
+floorplan-check: $(FLOORPLAN_CHECK_INPUTS) $(LAYOUT_DIR)/$(PLACED_CHECK_STAGE)/$(TOP).def
+	$(call floorplan_check,$(PLACED_CHECK_STAGE))
 
-sites-check: $(FLOORPLAN_CHECK_INPUTS) $(FINAL_DIR)/$(TOP).def
+sites-check: $(FLOORPLAN_CHECK_INPUTS) $(LAYOUT_FINAL_DIR)/$(TOP).def
 	$(call floorplan_check,final)
 
-clock-check: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef $(SDC)
+clock-check: $(LAYOUT_FINAL_DIR)/$(TOP).def $(LAYOUT_FINAL_DIR)/$(TOP).spef $(SDC)
 	@mkdir -p $(CHECK_DIR)/clock_tree
-	python3 scripts/check_clock_tree.py --def $(FINAL_DIR)/$(TOP).def --sdc $(SDC) --spef $(FINAL_DIR)/$(TOP).spef \
+	python3 scripts/check_clock_tree.py --def $(LAYOUT_FINAL_DIR)/$(TOP).def --sdc $(SDC) \
+	  --spef $(LAYOUT_FINAL_DIR)/$(TOP).spef \
 	  --threads $(THREADS) --log-dir $(CHECK_DIR)/clock_tree 2>&1 | tee $(CHECK_DIR)/clock_tree.txt
 
 # WORST PATHS
 # The five worst endpoints of func at SS (setup) and FF (hold) and of shift at SS, on the final layout with the
 # flow's own extraction, for the run records.
-PATHS_DIR := $(BUILD_DIR)/paths
+PATHS_DIR := $(LAYOUT_DIR)/paths
 
 .PHONY: paths
 
-paths: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef
+paths: $(LAYOUT_FINAL_DIR)/$(TOP).def $(LAYOUT_FINAL_DIR)/$(TOP).spef
 	@mkdir -p $(PATHS_DIR)
 	for run in func:slow:max func:fast:min shift:slow:max; do \
 	  IFS=: read -r mode corner check <<< "$$run"; \
-	  BUILD_DIR=$(BUILD_DIR) MODE=$$mode CORNER=$$corner PATHS=5 openroad -exit -no_init -threads $(THREADS) \
+	  BUILD_DIR=$(LAYOUT_DIR) MODE=$$mode CORNER=$$corner PATHS=5 openroad -exit -no_init -threads $(THREADS) \
 	    scripts/report_paths.tcl > $(PATHS_DIR)/$${mode}_$${corner}.log 2>&1; \
 	  python3 scripts/summarize_paths.py $(PATHS_DIR)/$${mode}_$${corner}_$$check.rpt \
 	    | tee $(PATHS_DIR)/$${mode}_$${corner}_$$check.txt; \
@@ -280,14 +363,15 @@ LIBERTY_CHECKS := $(addprefix liberty-check-,$(VIEW_CORNERS))
 
 view-checks: lef-check $(LIBERTY_CHECKS)
 
-lef-check: $(VIEW_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).def
+lef-check: $(VIEW_DIR)/$(TOP).lef $(LAYOUT_FINAL_DIR)/$(TOP).def
 	@mkdir -p $(VIEW_CHECK_DIR)
-	python3 scripts/check_lef.py --lef $< --def $(FINAL_DIR)/$(TOP).def --settings flow/settings.tcl \
+	python3 scripts/check_lef.py --lef $< --def $(LAYOUT_FINAL_DIR)/$(TOP).def --settings flow/settings.tcl \
 	  2>&1 | tee $(VIEW_CHECK_DIR)/lef.txt
 
-$(LIBERTY_CHECKS): liberty-check-%: $(VIEW_DIR)/$(TOP).%.lib $(VIEW_DIR)/$(TOP).%.spef $(FINAL_DIR)/$(TOP).def $(SDC)
+$(LIBERTY_CHECKS): liberty-check-%: $(VIEW_DIR)/$(TOP).%.lib $(VIEW_DIR)/$(TOP).%.spef $(LAYOUT_FINAL_DIR)/$(TOP).def \
+  $(SDC)
 	@mkdir -p $(VIEW_CHECK_DIR)
-	python3 scripts/check_liberty.py --lib $< --corner $* --def $(FINAL_DIR)/$(TOP).def \
+	python3 scripts/check_liberty.py --lib $< --corner $* --def $(LAYOUT_FINAL_DIR)/$(TOP).def \
 	  --spef $(VIEW_DIR)/$(TOP).$*.spef --sdc $(SDC) --settings flow/settings.tcl \
 	  --work $(VIEW_CHECK_DIR)/liberty_$* --threads $(THREADS) 2>&1 | tee $(VIEW_CHECK_DIR)/liberty_$*.txt
 
@@ -295,32 +379,50 @@ $(LIBERTY_CHECKS): liberty-check-%: $(VIEW_DIR)/$(TOP).%.lib $(VIEW_DIR)/$(TOP).
 # doc/pins.rst is generated from the routed DEF, for doc/integration.rst to include.
 PIN_TABLE := doc/pins.rst
 
-pin-table: $(FINAL_DIR)/$(TOP).def
+pin-table: $(LAYOUT_FINAL_DIR)/$(TOP).def
 	python3 scripts/pin_table.py --def $< --out $(PIN_TABLE)
 
 # SIGN-OFF
-# The whole sign-off, then the project's own checks in scripts/signoff_own.sh, which run whatever the verdict.
-# The sign-off passes on SIGNOFF PASS and on SIGNOFF OPEN, where every failure is on the pending list.
-# SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release.
+# Both releases, each with the whole sign-off of its configuration and then the project's own checks on its
+# layout (scripts/signoff_own.sh), which run whatever the verdict. A release passes on SIGNOFF PASS and on
+# SIGNOFF OPEN, where every failure is on the pending list. SIGNOFF_FLAGS passes --record, which renews
+# runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_DIR := build/signoff/$(TOP)
-SIGNOFF_LOG := build/signoff/$(TOP).log
-SIGNOFF_RESULT := build/signoff/$(TOP).result
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_LOG := build/signoff/$(SIGNOFF_NAME).log
+SIGNOFF_RESULT := build/signoff/$(SIGNOFF_NAME).result
 
-signoff: gds views handoff picture
+signoff:
+	status=0; \
+	for release in 1.0 1.1; do \
+	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checksums | tee build/signoff/checksums.txt || status=1; \
+	exit $$status
+
+signoff-release: gds views handoff picture
 	-$(MAKE) --no-print-directory signoff-run
-	bash scripts/signoff_own.sh $(SIGNOFF_RESULT)
+	RELEASE=$(RELEASE) OWN_DIR=$(OWN_DIR) bash scripts/signoff_own.sh $(SIGNOFF_RESULT)
 
-signoff-run: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def $(GDS)
+signoff-run: $(SIGNOFF_INPUTS) $(LAYOUT_FINAL_DIR)/$(TOP).def $(GDS)
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@rm -f $(SIGNOFF_RESULT)
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) \
+	  || status=$$?; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	pattern='^SIGNOFF (PASS|OPEN)( |$$)'; \
 	if [[ $$status = 0 && $$verdict =~ $$pattern ]]; then result=PASS; else result=FAIL; fi; \
 	echo "$$result $$verdict (exit $$status)" | tee $(SIGNOFF_RESULT); \
 	test $$result = PASS
+
+# CHECKSUMS
+# The final DEF of both releases, and their GDS without the time stamps that each stream carries.
+.PHONY: checksums
+
+checksums:
+	sha256sum $(FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).def
+	python3 scripts/gds_digest.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
 
 # CONTINUOUS INTEGRATION
 # Every part fails the run on its first failure, and build/ci/times.txt keeps how long each took.
@@ -337,7 +439,7 @@ define timed
 	exit $$status
 endef
 
-ci: ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-start ci-function ci-function-eco ci-flow ci-equiv ci-early ci-floorplan
 	@cat $(CI_DIR)/times.txt
 
 ci-start:
@@ -346,6 +448,11 @@ ci-start:
 
 ci-function: ci-start
 	$(call timed,function,signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function -j $(THREADS))
+
+# The same checks on release 1.1, whose configuration reads the patched copy of the sources.
+ci-function-eco: ci-start
+	$(call timed,function 1.1,$(MAKE) --no-print-directory eco-source && \
+	  signoff run signoff/$(TOP)_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function_eco -j $(THREADS))
 
 ci-flow: ci-start
 	$(call timed,flow,$(MAKE) --no-print-directory $(PLACED_STAGE))

@@ -3,7 +3,8 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 signoff_result=${1:-}
-log_dir=build/signoff/own
+release=${RELEASE:-1.0}
+log_dir=${OWN_DIR:-build/signoff/own}
 summary=$log_dir/summary.txt
 
 rm -rf "$log_dir"
@@ -29,9 +30,9 @@ failed=0
 for check in "${checks[@]}"; do
   IFS='|' read -r key target pattern <<< "$check"
   log=$log_dir/$key.log
-  echo "$key: make $target"
+  echo "$key: make $target RELEASE=$release"
   status=0
-  make --no-print-directory $target > "$log" 2>&1 || status=$?
+  make --no-print-directory RELEASE="$release" $target > "$log" 2>&1 || status=$?
   figure=$(grep -E "$pattern" "$log" | tail -n 1)
   if [ "$status" -eq 0 ] && [ -n "$figure" ]; then
     result=PASS
@@ -46,7 +47,7 @@ done
 
 # SUMMARY
 echo
-echo "SIGN-OFF SUMMARY"
+echo "SIGN-OFF SUMMARY, RELEASE $release"
 if [ -n "$signoff_result" ]; then
   if [ -s "$signoff_result" ]; then
     read -r result verdict < "$signoff_result"
