@@ -186,7 +186,7 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv)
 	mkdir -p $(ECO_SOURCE)
 	cp -r design.json rtl tb $(ECO_SOURCE)/
 	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' $@
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#g' $@
 
 $(ECO_RTL_FILES): $(ECO_DESIGN) ;
 
