@@ -14,3 +14,18 @@ hawthorn_nse,setup_slack_ns,0.034339
 hawthorn_nse,synth_cells,41349
 hawthorn_nse,timed_endpoints,46200
 hawthorn_nse,wire_length_um,491025
+hawthorn_nse-eco,bench_channel_cycles,92821
+hawthorn_nse-eco,bench_tone_cycles,369
+hawthorn_nse-eco,cell_area_um2,7964
+hawthorn_nse-eco,core_area_um2,30901.2
+hawthorn_nse-eco,die_area_um2,31810.1
+hawthorn_nse-eco,excepted_endpoints,4
+hawthorn_nse-eco,exceptions,6
+hawthorn_nse-eco,hold_slack_ns,0.008763
+hawthorn_nse-eco,max_delays_ns,0.943
+hawthorn_nse-eco,period_ns,0.943
+hawthorn_nse-eco,power_mw,61.8932
+hawthorn_nse-eco,setup_slack_ns,0.034339
+hawthorn_nse-eco,synth_cells,41354
+hawthorn_nse-eco,timed_endpoints,46200
+hawthorn_nse-eco,wire_length_um,491875
