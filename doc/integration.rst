@@ -4,7 +4,18 @@ Hawthorn-NSE integration notes
 Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, of 210.384 x 151.200 um, placed three times in the SoC, once per radio.
 Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock, the supply grid and the reset sequence given here.
 Ports, packet formats and the reset sequence are defined in the interface document.
-Figures below come from the sign-off run ``record_4cea7b2`` and the project's own checks on the same layout (``runs/record_4cea7b2.rst``).
+Figures below come from the sign-off runs of ``record_de22566`` and the project's own checks on the same layouts (``runs/record_de22566.rst``), and are the same for releases 1.0 and 1.1 unless a release is named.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the ECO in eco/, which adds the foreign and own dropped masks to the status beat (interface document, section Output packets).
+Nothing else changes for the parent.
+Sign-off's frozen check holds the 1.1 layout to the 1.0 one with no change in ports, pin shapes, pin order, outline, clock tree or the place of any 1.0 cell, so the LEF, the pin table below and the power grid are those of 1.0.
+The ECO adds 16 gates beside the output buffer's registers and reroutes 43 nets near them.
+The 1.1 timing models are written from the 1.1 layout and pass the Liberty check against it. The 1.0 models were also checked once against the 1.1 layout by the same script, at SS and FF, and passed at every sampled arc (worst 0.82 ps at SS), so a parent timed with the 1.0 models sees the same port timing.
+Power and drop are unchanged at the figures below.
+``make handoff RELEASE=1.1`` builds and collects the 1.1 views in ``build/hawthorn_nse_eco/handoff/``, and ``make handoff`` still builds those of 1.0.
 
 Views
 -----
@@ -66,7 +77,7 @@ Clock
 The block has one clock pin, ``clk``, driven at 943 ps in functional mode (``core_clk``) and at 4 ns during scan shift (``scan_clk``).
 The block's tree starts at the pin and reaches every register and the six SRAM clock pins.
 
-.. list-table:: Clock arrival at the registers (run ``record_4cea7b2``, ``scripts/check_clock_tree.py``)
+.. list-table:: Clock arrival at the registers (run ``record_de22566``, both releases, ``scripts/check_clock_tree.py``)
    :header-rows: 1
 
    * - corner
@@ -135,7 +146,7 @@ The sample bus has no reset and keeps running.
 Power
 -----
 
-Power on the sustained workload of the testbench is 61.9 mW at TT (run ``record_4cea7b2``), of which 35.9 mW is the SRAMs, their Liberty figures plus 3 mW each, which the requirements set for IR analysis.
+Power on the sustained workload of the testbench is 61.9 mW at TT (run ``record_de22566``), of which 35.9 mW is the SRAMs, their Liberty figures plus 3 mW each, which the requirements set for IR analysis.
 The SRAMs' figures rest on their typical view and that basis, so the power and drop figures are estimates.
 
 The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (vertical), 1.6 um wide.

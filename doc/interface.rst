@@ -416,8 +416,15 @@ A dropped or absent own vector gives a zero stream.
      - foreign energy flags: bit i set where the energy of f_i at its drop test exceeded 1.0
    * - [43:40]
      - own energy flags, the same for s_k
+   * - [47:44]
+     - foreign dropped mask: bit i set where f_i was present as received (bit 16+i) and was dropped (bit 28+i clear)
+   * - [51:48]
+     - own dropped mask: bit k set where s_k was present as received (bit 20+k) and was dropped (bit 32+k clear)
    * - others
      - zero
+
+This is the status beat of release 1.1, which is release 1.0 with the ECO in eco/.
+In release 1.0 bits [51:44] are zero, and every other bit, beat and cycle is the same in both releases.
 
 A tone's packet starts once its eight words and its status are written to the output buffer.
 The last tone of a sounding therefore leaves without waiting for later tones.
