@@ -19,3 +19,8 @@ route_5fd3bb6,5fd3bb6,route,0.01118,0.000,0.01514,0,0,7962.5,49808,"global route
 signoff_5fd3bb6,5fd3bb6,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"whole sign-off in the working tree: SIGNOFF FAIL on record only (4-lane figures recorded); mutant 20 survives; runs/lanes2_layout.rst"
 record_4cea7b2,4cea7b2,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 29 checks; cells without the 4709 taps and end caps; IR 2.67% VDD, 2.10% VSS; power 61.9 mW; own checks pass but the three timing-model checks (m_axis_tready setup 12.8 ps over); runs/record_4cea7b2.rst"
 release_84324c8,84324c8,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"signoff run --release on the build of record_4cea7b2 with the models rewritten: SIGNOFF PASS, 30 checks; own checks all pass; runs/release_84324c8.rst"
+eco_rvt_trial,working tree (after 6df1be6),eco,-0.02795,-0.102,0.01326,0,0,,49824,"first ECO stage for release 1.1: RVT NOR2x1 and AO21x1 at the mean of their nets; flow extraction, area not recorded; setup missed by 28.0 ps through both new gates into beat_data[45]; runs/eco_dropped_masks.rst"
+eco_dev,working tree (ECO stage as in 64947fa),signoff,0.034339,0.000,0.008763,0,0,7964,49824,"SLVT gates at their late inputs' drivers, on the 1.0 final database of record_4cea7b2; signoff --only of the layout, timing and logic checks on hawthorn_nse-eco: all pass, goals need the bench; 16 cells added, 43 nets rerouted; runs/eco_dropped_masks.rst"
+record_de22566,de22566,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"release 1.0 of make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 29 checks; final DEF and GDS digest equal to record_4cea7b2's; own checks all pass; runs/record_de22566.rst"
+record_de22566_eco,de22566,signoff,0.034339,0.000,0.008763,0,0,7964.0,49824,"release 1.1 of the same run: SIGNOFF PASS on hawthorn_nse-eco, 30 checks with frozen; 16 cells added, 0 moved or removed, 43 nets rerouted; own checks all pass; runs/record_de22566.rst, runs/eco_dropped_masks.rst"
+release_9c8bc7d,9c8bc7d,signoff,0.034339,0.000,0.008763,0,0,7964.0,49824,"signoff run --release on hawthorn_nse-eco on the build of record_de22566: SIGNOFF PASS, 31 checks, record 17 of 17, nothing pending; release 1.1; runs/record_de22566.rst"
