@@ -29,9 +29,9 @@ At ``LANES`` = 2 (whole sign-off of commit 5fd3bb6, and the bench of commit b56c
 The survivors are ``read_hit`` stuck at 1 (``nse_output_buffer.sv:93``) and ``word_index[2]`` inverted (``nse_ingest.sv:156``), the two that the table above gives as not observable.
 Their RTL is unchanged since the port dumps above.
 
-For release 1.1 the mutants check on the patched copy (bench of eco/dropped_masks.patch, 12 runs, ``--only`` on the function checks) again catches 29 of 30 and 19 of 20, with 100% of lines and branches, and the survivors are the same two.
+For release 1.1 the mutants check on the patched copy (bench of eco/dropped_masks.patch, 12 runs, in run ``record_de22566``) again catches 29 of 30 and 19 of 20, with 100% of lines and branches, and the survivors are the same two.
 No mutant was drawn in the dropped-mask logic. Five written by hand there (a stuck mask bit, the other set's kept mask, a lost inversion, the two fields swapped) were each caught by ``test=drops`` at its first tone.
-The port dumps were then taken again at 2 lanes, every top-level port at every rising edge of all 12 runs of the 1.1 bench (1,061,643 cycles), with each survivor applied by hand in the form that the mutants check draws.
+The port dumps were then taken again at 2 lanes, once and outside the make targets, by a print of every top-level port at every rising edge of all 12 runs of the bench of eco/dropped_masks.patch (1,061,643 cycles), with each survivor applied by hand in the form that the mutants check draws. The dump scripts were not kept.
 
 - ``word_index[2]`` inverted: the dumps equal the unmutated ones in every cycle. Every header beat reloads the word index, and nothing reads it while the ingest waits for a header.
 - ``read_hit`` stuck at 1, as drawn (``read_hit[0]`` only): the dumps equal the unmutated ones in every cycle. The extra reads of SRAM 0 return the slot of the tone before, which SRAM 0 had read last anyway, and would differ only if that slot had been written again 64 tones later, which no run reaches.
