@@ -13,7 +13,7 @@ Release 1.1 is release 1.0 with the ECO in eco/, which adds the foreign and own 
 Nothing else changes for the parent.
 Sign-off's frozen check holds the 1.1 layout to the 1.0 one with no change in ports, pin shapes, pin order, outline, clock tree or the place of any 1.0 cell, so the LEF, the pin table below and the power grid are those of 1.0.
 The ECO adds 16 gates beside the output buffer's registers and reroutes 43 nets near them.
-The 1.1 timing models are written from the 1.1 layout and pass the Liberty check against it. The 1.0 models were also checked once against the 1.1 layout by the same script, at SS and FF, and passed at every sampled arc (worst 0.82 ps at SS), so a parent timed with the 1.0 models sees the same port timing.
+The 1.1 timing models are written from the 1.1 layout and pass the Liberty check against it. The 1.0 models were also checked once against the 1.1 layout by the same script, at SS and FF, and passed at every sampled arc (worst 0.82 ps at SS, run by hand on the final DEF of ``record_de22566``, runs/eco_dropped_masks.rst), so a parent timed with the 1.0 models sees the same port timing.
 Power and drop are unchanged at the figures below.
 ``make handoff RELEASE=1.1`` builds and collects the 1.1 views in ``build/hawthorn_nse_eco/handoff/``, and ``make handoff`` still builds those of 1.0.
 
