@@ -40,10 +40,6 @@ endef
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
-# The patched copy of release 1.1, with the same script and settings.
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
-
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real folder
 # of the job, with the netlist and the reference one folder below.
@@ -132,8 +128,7 @@ $(SCAN_SIM_DIR)/passed: $(SCAN_NETLIST) $(BUILD_DIR)/scan_stitch/chains.tsv scri
 	touch $@
 
 # FOUR-STATE RESET CHECK
-# The RTL and the synthesized netlist, each with the SRAM model. XCHECK_RTL and XCHECK_NETLIST may name those of
-# another release.
+# The RTL and the synthesized netlist, each with the SRAM model.
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
