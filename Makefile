@@ -6,6 +6,9 @@ SHELL := bash
 TOP := hawthorn_nse
 BUILD_DIR := build/$(TOP)
 THREADS ?= 8
+# The layout closes at the period of the 1.2 GHz grade, and sign-off also times it at 943 ps.
+CORE_PERIOD ?= 833
+export CORE_PERIOD
 SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 PYTHON_EXE ?= python3
@@ -22,42 +25,11 @@ SCAN_SIM_DIR := build/scan_sim
 XCHECK_DIR := build/xcheck
 CI_DIR := build/ci
 
-# RELEASES
-# Release 1.0 is the layout that these scripts build from the RTL. Release 1.1 is that layout with the ECO in
-# eco/, made by flow/eco_dropped_masks.tcl on the 1.0 final database. RELEASE picks the layout that the GDS, the
-# views, the picture, the sign-off run and the layout checks below read.
-RELEASE ?= 1.0
-ECO_PATCH := eco/dropped_masks.patch
-ECO_BUILD_DIR := build/$(TOP)_eco
-ECO_SOURCE := $(ECO_BUILD_DIR)/source
-ECO_DESIGN := $(ECO_SOURCE)/design.json
-ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_SYNTH_DIR := $(ECO_BUILD_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_FINAL_DIR := $(ECO_BUILD_DIR)/final
-
-ifeq ($(RELEASE),1.0)
+# LAYOUT
+# One layout serves both speed grades. The layout checks, the views and sign-off read it.
 LAYOUT_DIR := $(BUILD_DIR)
 PLACED_CHECK_STAGE := detail_place
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_NAME := $(TOP)
-SIGNOFF_INPUTS = $(SYNTH_NETLIST)
 OWN_DIR := build/signoff/own
-else ifeq ($(RELEASE),1.1)
-LAYOUT_DIR := $(ECO_BUILD_DIR)
-PLACED_CHECK_STAGE := eco_place
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_NAME := $(TOP)-eco
-SIGNOFF_INPUTS = $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
-OWN_DIR := build/signoff/own_eco
-SCAN_SIM_DIR := build/scan_sim_eco
-SCAN_NETLIST := $(ECO_FINAL_DIR)/$(TOP).v
-XCHECK_DIR := build/xcheck_eco
-XCHECK_RTL = $(ECO_RTL_FILES)
-XCHECK_NETLIST := $(ECO_SYNTH_NETLIST)
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
 LAYOUT_FINAL_DIR := $(LAYOUT_DIR)/final
 
 include tools/tools.mk
@@ -67,8 +39,7 @@ include tools/tools.mk
 .PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) eco final gds views handoff picture
 .PHONY: bench scan-sim xcheck vt-share floorplan-check sites-check clock-check
 .PHONY: signoff signoff-release signoff-run clean FORCE
-.PHONY: eco-source eco-synth eco-layout
-.PHONY: ci ci-start ci-function ci-function-eco ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 # STAMPS
 # A stamp holds the hash of a stage's inputs and options, and is rewritten only when that hash changes,
@@ -84,7 +55,7 @@ endef
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) tools/synth.tcl $(SDC) /opt/signoff/sdc.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_OPTIONS))
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_OPTIONS) period=$(CORE_PERIOD))
 
 equiv: $(SYNTH_DIR)/equiv/equivalent
 
@@ -98,7 +69,7 @@ define layout_stage
 $(1): $(BUILD_DIR)/$(1)/$(TOP).odb
 
 $(BUILD_DIR)/$(1)/inputs.sha256: $(2) flow/$(1).tcl $(LAYOUT_INPUTS) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),threads=$$(THREADS) $$(PNR_VERSION))
+	$$(call stamp,$$(filter-out FORCE,$$^),threads=$$(THREADS) period=$$(CORE_PERIOD) $$(PNR_VERSION))
 
 $(BUILD_DIR)/$(1)/$(TOP).odb: $(BUILD_DIR)/$(1)/inputs.sha256
 	$$(call run_stage,$(1))
@@ -136,7 +107,7 @@ eco: $(ECO_DIR)/$(TOP).odb
 
 $(ECO_DIR)/inputs.sha256: $(BUILD_DIR)/route/$(TOP).odb $(if $(ECO_SPEFS),$(ECO_SPEFS) flow/eco.tcl flow/finish.tcl $(LAYOUT_INPUTS)) FORCE
 	$(call stamp,$(filter-out FORCE,$^),slow=$(ECO_SPEF_SLOW) fast=$(ECO_SPEF_FAST) \
-	  $(if $(ECO_SPEFS),threads=$(THREADS) $(PNR_VERSION)))
+	  $(if $(ECO_SPEFS),threads=$(THREADS) period=$(CORE_PERIOD) $(PNR_VERSION)))
 
 ifeq ($(ECO_SPEFS),)
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256
@@ -164,7 +135,7 @@ final: $(FINAL_DIR)/$(TOP).odb
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/$(TOP).odb $(BUILD_DIR)/pdn/power_sources.toml flow/final.tcl flow/finish.tcl \
   $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
+	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) period=$(CORE_PERIOD) $(PNR_VERSION))
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 	rm -rf $(FINAL_INPUT)
@@ -176,48 +147,6 @@ $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 	@test -s $@
 
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef: $(FINAL_DIR)/$(TOP).odb ;
-
-# RELEASE 1.1 SOURCES
-# A copy of the RTL, the bench and design.json with the patch applied, its paths moved to the copy.
-eco-source: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r design.json rtl tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#g' $@
-
-$(ECO_RTL_FILES): $(ECO_DESIGN) ;
-
-# RELEASE 1.1 SYNTHESIS
-# The patched RTL with the 1.0 script and settings, as sign-off's reference for the ECO layout. The rule is in
-# tools/tools.mk.
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) $(ECO_RTL_FILES) tools/synth.tcl $(SDC) /opt/signoff/sdc.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_OPTIONS))
-
-# RELEASE 1.1 LAYOUT
-# The ECO stage reads the 1.0 final database and writes the placed database (eco_place) and the finished one
-# (final) of 1.1. The floorplan and the register sites of 1.0 are linked in for the layout checks.
-ECO_LAYOUT_INPUTS := $(FINAL_DIR)/$(TOP).odb flow/eco_dropped_masks.tcl flow/finish.tcl $(LAYOUT_INPUTS)
-
-eco-layout: $(ECO_FINAL_DIR)/$(TOP).odb
-
-$(ECO_FINAL_DIR)/inputs.sha256: $(ECO_LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
-
-$(ECO_FINAL_DIR)/$(TOP).odb: $(ECO_FINAL_DIR)/inputs.sha256
-	ln -sfn ../$(TOP)/floorplan $(ECO_BUILD_DIR)/floorplan
-	ln -sfn ../$(TOP)/bitslice $(ECO_BUILD_DIR)/bitslice
-	$(call run_flow,flow/eco_dropped_masks.tcl,$(ECO_FINAL_DIR)/eco.log,BUILD_DIR=$(ECO_BUILD_DIR) \
-	  ECO_START=$(FINAL_DIR)/$(TOP).odb)
-	@test -s $@
-
-$(addprefix $(ECO_FINAL_DIR)/$(TOP).,def spef v): $(ECO_FINAL_DIR)/$(TOP).odb ;
-
-$(ECO_BUILD_DIR)/eco_place/$(TOP).def: $(ECO_FINAL_DIR)/$(TOP).odb ;
 
 # GDS
 GDS := $(LAYOUT_FINAL_DIR)/$(TOP).gds
@@ -244,7 +173,7 @@ VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS)
 views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
 
 $(VIEW_DIR)/inputs.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).odb flow/views.tcl $(VIEW_TIMER_TCL) $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
-	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) $(PNR_VERSION))
+	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) period=$(CORE_PERIOD) $(PNR_VERSION))
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
 	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/abstract.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=abstract SHIFT_SDC=$(SHIFT_SDC))
@@ -292,7 +221,7 @@ $(PICTURE_DIR)/$(TOP).png: $(PICTURE_DIR)/inputs.sha256
 
 # BENCH
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_bench -j $(THREADS)
+	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench --out build/signoff_bench -j $(THREADS)
 
 # SCAN SHIFT AND RESET CHECKS
 # The simulator's rules for both are in tools/tools.mk.
@@ -375,6 +304,18 @@ $(LIBERTY_CHECKS): liberty-check-%: $(VIEW_DIR)/$(TOP).%.lib $(VIEW_DIR)/$(TOP).
 	  --spef $(VIEW_DIR)/$(TOP).$*.spef --sdc $(SDC) --settings flow/settings.tcl \
 	  --work $(VIEW_CHECK_DIR)/liberty_$* --threads $(THREADS) 2>&1 | tee $(VIEW_CHECK_DIR)/liberty_$*.txt
 
+# FOOTPRINT
+# The signal pins of the final DEF and the supply shapes of the LEF view against those of release 1.0, which
+# scripts/footprint.py wrote from the 1.0 final DEF and LEF view into the reference table.
+FOOTPRINT_REFERENCE := tests/cases/footprint/release_1.0.tsv
+
+.PHONY: footprint-check
+
+footprint-check: $(VIEW_DIR)/$(TOP).lef $(LAYOUT_FINAL_DIR)/$(TOP).def $(FOOTPRINT_REFERENCE) scripts/footprint.py
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/footprint.py check --def $(LAYOUT_FINAL_DIR)/$(TOP).def --lef $(VIEW_DIR)/$(TOP).lef \
+	  --reference $(FOOTPRINT_REFERENCE) 2>&1 | tee $(CHECK_DIR)/footprint.txt
+
 # PIN TABLE
 # doc/pins.rst is generated from the routed DEF, for doc/integration.rst to include.
 PIN_TABLE := doc/pins.rst
@@ -383,46 +324,45 @@ pin-table: $(LAYOUT_FINAL_DIR)/$(TOP).def
 	python3 scripts/pin_table.py --def $< --out $(PIN_TABLE)
 
 # SIGN-OFF
-# Both releases, each with the whole sign-off of its configuration and then the project's own checks on its
-# layout (scripts/signoff_own.sh), which run whatever the verdict. A release passes on SIGNOFF PASS and on
-# SIGNOFF OPEN, where every failure is on the pending list. SIGNOFF_FLAGS passes --record, which renews
-# runs/signoff.csv, or --release.
+# Both speed grades read the one layout: signoff/hawthorn_nse.toml at 943 ps and signoff/hawthorn_nse_1200.toml
+# at 833 ps, each with the whole sign-off of its configuration. The project's own checks on the layout
+# (scripts/signoff_own.sh) then run whatever the verdicts. A grade passes on SIGNOFF PASS and on SIGNOFF OPEN,
+# where every failure is on the pending list. SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or
+# --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_NAMES := $(TOP) $(TOP)_1200
+SIGNOFF_NAME ?= $(TOP)
 SIGNOFF_LOG := build/signoff/$(SIGNOFF_NAME).log
 SIGNOFF_RESULT := build/signoff/$(SIGNOFF_NAME).result
 
-signoff:
+signoff: gds views handoff picture
 	status=0; \
-	for release in 1.0 1.1; do \
-	  $(MAKE) --no-print-directory signoff-release RELEASE=$$release || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  $(MAKE) --no-print-directory signoff-run SIGNOFF_NAME=$$name || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checksums | tee build/signoff/checksums.txt || status=1; \
+	OWN_DIR=$(OWN_DIR) bash scripts/signoff_own.sh $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(name).result) \
+	  || status=1; \
 	exit $$status
 
-signoff-release: gds views handoff picture
-	-$(MAKE) --no-print-directory signoff-run
-	RELEASE=$(RELEASE) OWN_DIR=$(OWN_DIR) bash scripts/signoff_own.sh $(SIGNOFF_RESULT)
-
-signoff-run: $(SIGNOFF_INPUTS) $(LAYOUT_FINAL_DIR)/$(TOP).def $(GDS)
+signoff-run: $(SYNTH_NETLIST) $(LAYOUT_FINAL_DIR)/$(TOP).def $(GDS)
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@rm -f $(SIGNOFF_RESULT)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) \
-	  || status=$$?; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(SIGNOFF_LOG) || status=$$?; \
 	verdict=$$(tail -n 1 $(SIGNOFF_LOG)); \
 	pattern='^SIGNOFF (PASS|OPEN)( |$$)'; \
 	if [[ $$status = 0 && $$verdict =~ $$pattern ]]; then result=PASS; else result=FAIL; fi; \
-	echo "$$result $$verdict (exit $$status)" | tee $(SIGNOFF_RESULT); \
+	echo "$$result $(SIGNOFF_NAME) $$verdict (exit $$status)" | tee $(SIGNOFF_RESULT); \
 	test $$result = PASS
 
 # CHECKSUMS
-# The final DEF of both releases, and their GDS without the time stamps that each stream carries.
+# The final DEF, and the GDS without the time stamps that each stream carries.
 .PHONY: checksums
 
 checksums:
-	sha256sum $(FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).def
-	python3 scripts/gds_digest.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds
+	sha256sum $(FINAL_DIR)/$(TOP).def
+	python3 scripts/gds_digest.py $(FINAL_DIR)/$(TOP).gds
 
 # CONTINUOUS INTEGRATION
 # Every part fails the run on its first failure, and build/ci/times.txt keeps how long each took.
@@ -439,7 +379,7 @@ define timed
 	exit $$status
 endef
 
-ci: ci-start ci-function ci-function-eco ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
 	@cat $(CI_DIR)/times.txt
 
 ci-start:
@@ -447,12 +387,10 @@ ci-start:
 	@rm -f $(CI_DIR)/times.txt
 
 ci-function: ci-start
-	$(call timed,function,signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function -j $(THREADS))
-
-# The same checks on release 1.1, whose configuration reads the patched copy of the sources.
-ci-function-eco: ci-start
-	$(call timed,function 1.1,$(MAKE) --no-print-directory eco-source && \
-	  signoff run signoff/$(TOP)_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_function_eco -j $(THREADS))
+	$(call timed,function,signoff run signoff/$(TOP)_1200.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(CI_DIR)/signoff_function -j $(THREADS))
+	$(call timed,design at 943 ps,signoff run signoff/$(TOP).toml --only lock,design \
+	  --out $(CI_DIR)/signoff_design -j $(THREADS))
 
 ci-flow: ci-start
 	$(call timed,flow,$(MAKE) --no-print-directory $(PLACED_STAGE))
@@ -460,11 +398,16 @@ ci-flow: ci-start
 ci-equiv: ci-flow
 	$(call timed,equivalence,$(MAKE) --no-print-directory equiv-placed)
 
-# Its best verdict is SIGNOFF PARTIAL, and a last line without a verdict is a failure too.
+# Both grades, on the one placed layout. Its best verdict is SIGNOFF PARTIAL, and a last line without a verdict
+# is a failure too.
 ci-early: ci-flow
-	$(call timed,early,signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/$(PLACED_STAGE)/$(TOP).def \
-	  --out $(CI_DIR)/signoff_early -j $(THREADS) 2>&1 | tee $(CI_DIR)/signoff_early.log \
-	  && tail -n 1 $(CI_DIR)/signoff_early.log | grep -q "^SIGNOFF PARTIAL")
+	$(call timed,early 943 ps,$(call early_run,$(TOP)))
+	$(call timed,early 833 ps,$(call early_run,$(TOP)_1200))
+
+# early_run(name)
+early_run = signoff run signoff/$(1).toml --early $(BUILD_DIR)/$(PLACED_STAGE)/$(TOP).def \
+  --out $(CI_DIR)/signoff_early_$(1) -j $(THREADS) 2>&1 | tee $(CI_DIR)/signoff_early_$(1).log \
+  && tail -n 1 $(CI_DIR)/signoff_early_$(1).log | grep -q "^SIGNOFF PARTIAL"
 
 ci-floorplan: ci-flow
 	$(call timed,floorplan check,BUILD_DIR=$(BUILD_DIR) PLACED_STAGE=$(PLACED_STAGE) \

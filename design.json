@@ -38,8 +38,8 @@
       "+test=random +seed=2",
       "+test=stress +seed=3",
       "+test=idle",
-      "+test=reconfigure",
-      "+test=slow"
+      "+test=reconfigure,slow",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,7 @@
 # CLOCK
-create_clock -name core_clk -period 943 [get_ports clk]
+# The speed grade sets the period (CORE_PERIOD, in ps), which also bounds rst_n and sizes the scan-port budget.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -26,7 +28,7 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 # A zero input delay keeps the timer from listing rst_n as unconstrained. The bound below replaces its cycle check.
 set_input_delay 0 -clock core_clk [get_ports rst_n]
 # rst_n enters a two-stage synchronizer, so its arrival gets a bound of one period instead of a budget at the registers.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes rst_n at any phase, so no hold check applies to it.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -57,7 +59,7 @@ set_output_delay {*}$outside -max 470 [get_ports sample_bus_out]
 set_output_delay {*}$outside -min 0 [get_ports sample_bus_out]
 
 # scan, a quarter of the period
-set scan_budget [expr {0.25 * 943}]
+set scan_budget [expr {0.25 * $core_period}]
 set scan_inputs [get_ports scan_* -filter "direction == input"]
 set scan_outputs [get_ports scan_* -filter "direction == output"]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs

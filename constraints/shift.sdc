@@ -1,4 +1,5 @@
 # CLOCK
+set core_period $::env(CORE_PERIOD)
 set shift_period 4000
 create_clock -name scan_clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks scan_clk]
@@ -25,7 +26,7 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 # A zero input delay keeps the timer from listing rst_n as unconstrained. The bound below replaces its cycle check.
 set_input_delay 0 -clock scan_clk [get_ports rst_n]
 # rst_n enters a two-stage synchronizer, so its arrival gets the same bound as in the functional mode.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer takes rst_n at any phase, so no hold check applies to it.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -30,3 +30,27 @@ set check [expr {$corner eq "slow" ? "max" : "min"}]
 report_checks -path_delay $check -group_path_count $count -endpoint_path_count 1 -fields {fanout} -digits 1 \
   > $reports/${mode}_${corner}_$check.rpt
 puts "wrote $reports/${mode}_${corner}_$check.rpt"
+
+# FAILING ENDPOINTS
+# Every endpoint below ENDPOINT_SLACK (ps, default 0), its worst path's startpoint and depth, for the grouping by
+# unit and family.
+if {[setting_from_env ENDPOINTS 0]} {
+  set slack_limit [setting_from_env ENDPOINT_SLACK 0]
+  set table [open $reports/${mode}_${corner}_${check}_endpoints.tsv w]
+  puts $table "slack_ps\tendpoint\tstartpoint\tdepth"
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_limit] {
+    set points [get_property $path_end points]
+    set cells 0
+    foreach point $points {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        incr cells
+      }
+    }
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    puts $table "[format %.1f [get_property $path_end slack]]\t$end\t$start\t[expr {$cells - 1}]"
+  }
+  close $table
+  puts "wrote $reports/${mode}_${corner}_${check}_endpoints.tsv"
+}

@@ -2,8 +2,6 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-signoff_result=${1:-}
-release=${RELEASE:-1.0}
 log_dir=${OWN_DIR:-build/signoff/own}
 summary=$log_dir/summary.txt
 
@@ -23,6 +21,7 @@ checks=(
   "liberty_slow|liberty-check-slow|^LIBERTY slow (PASS|FAIL)"
   "liberty_typical|liberty-check-typical|^LIBERTY typical (PASS|FAIL)"
   "liberty_fast|liberty-check-fast|^LIBERTY fast (PASS|FAIL)"
+  "footprint|footprint-check|^FOOTPRINT (PASS|FAIL)"
 )
 
 # A check passes only when its target succeeds and its log holds its result line.
@@ -30,9 +29,9 @@ failed=0
 for check in "${checks[@]}"; do
   IFS='|' read -r key target pattern <<< "$check"
   log=$log_dir/$key.log
-  echo "$key: make $target RELEASE=$release"
+  echo "$key: make $target"
   status=0
-  make --no-print-directory RELEASE="$release" $target > "$log" 2>&1 || status=$?
+  make --no-print-directory $target > "$log" 2>&1 || status=$?
   figure=$(grep -E "$pattern" "$log" | tail -n 1)
   if [ "$status" -eq 0 ] && [ -n "$figure" ]; then
     result=PASS
@@ -46,18 +45,20 @@ for check in "${checks[@]}"; do
 done
 
 # SUMMARY
+# The arguments are the result files of the sign-off runs, one line each: PASS or FAIL, the name, the verdict.
 echo
-echo "SIGN-OFF SUMMARY, RELEASE $release"
-if [ -n "$signoff_result" ]; then
+echo "SIGN-OFF SUMMARY"
+for signoff_result in "$@"; do
   if [ -s "$signoff_result" ]; then
-    read -r result verdict < "$signoff_result"
+    read -r result name verdict < "$signoff_result"
   else
     result=FAIL
+    name=$(basename "$signoff_result" .result)
     verdict="no sign-off verdict in $signoff_result"
   fi
   [ "$result" = PASS ] || failed=$((failed + 1))
-  printf '%-18s %-4s  %s\n' signoff "$result" "$verdict"
-fi
+  printf '%-18s %-4s  %s\n' "$name" "$result" "$verdict"
+done
 cat "$summary"
 if [ "$failed" -gt 0 ]; then
   echo "$failed failed"

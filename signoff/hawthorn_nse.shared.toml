@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]

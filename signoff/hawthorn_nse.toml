@@ -6,3 +6,14 @@ patience = 2
 synth = "build/hawthorn_nse/synth/hawthorn_nse.v"
 def = "build/hawthorn_nse/final/hawthorn_nse.def"
 gds = "build/hawthorn_nse/final/hawthorn_nse.gds"
+
+# MODES AT 943 PS
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "943" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "943" }

@@ -262,6 +262,8 @@ package nse_ref_model_pkg;
       status[35:32] = own_kept;
       status[39:36] = foreign_flag;
       status[43:40] = own_flag;
+      status[47:44] = foreign_mask & ~foreign_kept;
+      status[51:48] = own_mask & ~own_kept;
     endfunction
 
     // Status, then w0 word 0 to w3 word 1
