@@ -5,15 +5,7 @@ set_thread_count $threads
 set reports [stage_dir cts]
 
 # DESIGN
-# Both corners are loaded, so repair sees setup at the slow one and hold at both.
-set fast_libs [lmap library $slow_libs { string map {_SS_ _FF_} $library }]
-define_corners slow fast
-foreach library [concat $slow_libs $macro_slow_libs] {
-    read_liberty -corner slow $library
-}
-foreach library [concat $fast_libs $macro_slow_libs] {
-    read_liberty -corner fast $library
-}
+read_corner_libraries
 read_db $build_dir/detail_place/$design.odb
 read_sdc_strict $func_sdc
 source $rc_script
@@ -45,7 +37,7 @@ if {[llength $sram_clock_pins] != 6} {
 }
 
 # TREE
-# BUFx12f from the root down to the clusters keeps the insertion delay near 300 ps at the slow corner.
+# BUFx12f from the root down to the clusters keeps the insertion delay near 230 ps at the slow corner.
 set_cts_config -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]

@@ -27,6 +27,21 @@ proc read_timing_libraries {} {
   set_dont_use $::dont_use_cells
 }
 
+# Both corners, so that repair sees setup at the slow one and hold at both. The SRAM has one typical view,
+# which serves both.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach library [concat $::slow_libs $::macro_slow_libs] {
+    read_liberty -corner slow $library
+  }
+  foreach library $::slow_libs {
+    read_liberty -corner fast [string map {_SS_ _FF_} $library]
+  }
+  foreach library $::macro_slow_libs {
+    read_liberty -corner fast $library
+  }
+}
+
 proc load_stage {stage} {
   set_thread_count $::threads
   read_timing_libraries

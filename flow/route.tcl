@@ -5,14 +5,7 @@ set_thread_count $threads
 set reports [stage_dir route]
 
 # DESIGN
-set fast_libs [lmap library $slow_libs { string map {_SS_ _FF_} $library }]
-define_corners slow fast
-foreach library [concat $slow_libs $macro_slow_libs] {
-    read_liberty -corner slow $library
-}
-foreach library [concat $fast_libs $macro_slow_libs] {
-    read_liberty -corner fast $library
-}
+read_corner_libraries
 read_db $build_dir/cts/$design.odb
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
