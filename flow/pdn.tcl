@@ -10,18 +10,20 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RAILS, STRAPS AND SRAM STACKS
-# The M9 straps stand on the M7 track grid, for the jumpers below. Their offset is
-# the one nearest the centre of the core at which every row piece, between the
-# SRAMs too, has a stack of each net within the feed limit of each of its ends
-# and of the next stack. A stack is only made where the whole strap lies over
-# the rail.
-set core [$block getCoreArea]
-set core_width [um [$core dx]]
+# The M9 straps keep the centres of release 1.0, on the M7 track grid for the
+# jumpers below, because the bump sites' feed points stand on them. A wider strap
+# only grows about its centre. Every row piece, between the SRAMs too, must have a
+# stack of each net within the feed limit of each of its ends and of the next
+# stack. A stack is only made where the whole strap lies over the rail.
 set strap_step [expr {$m9_pitch / 2.0}]
-set centred [expr {($core_width - floor(($core_width - $strap_width) / $strap_step) * $strap_step) / 2.0}]
 set m7 [$tech findLayer M7]
 set m7_pitch [um [$m7 getPitchX]]
 set m7_offset [um [$m7 getOffsetX]]
+set m9_offset $m9_first_centre
+set off_track [expr {fmod($m9_offset - $m7_offset, $m7_pitch)}]
+if {abs($off_track) > 1e-6 && abs($off_track - $m7_pitch) > 1e-6} {
+  error "the first M9 centre $m9_offset um is not on an M7 track"
+}
 
 set row_spans {}
 foreach row [$block getRows] {
@@ -38,7 +40,7 @@ proc longest_stretch {offset} {
     foreach first [list $offset [expr {$offset + $::strap_step}]] {
       set feeds {}
       for {set centre $first} {$centre < $right} {set centre [expr {$centre + $::m9_pitch}]} {
-        if {$centre - $::strap_width / 2.0 >= $left && $centre + $::strap_width / 2.0 <= $right} {
+        if {$centre - $::m9_width / 2.0 >= $left && $centre + $::m9_width / 2.0 <= $right} {
           lappend feeds $centre
         }
       }
@@ -55,30 +57,18 @@ proc longest_stretch {offset} {
   return $worst
 }
 
-set best {}
-set steps [expr {int($strap_step / $m7_pitch)}]
-for {set step [expr {-$steps / 2}]} {$step <= $steps / 2} {incr step} {
-  set offset [expr {$m7_offset + round(($centred - $m7_offset) / $m7_pitch + $step) * $m7_pitch}]
-  if {$offset < $strap_width / 2.0} {
-    continue
-  }
-  set stretch [longest_stretch $offset]
-  set rank [expr {($stretch > $rail_feed_limit) * 1000 + abs($step)}]
-  if {$best eq "" || $rank < [lindex $best 0]} {
-    set best [list $rank $offset $stretch]
-  }
-}
-lassign $best - m9_offset stretch
-puts [format "M9 straps: offset %.3f um, longest rail stretch without a stack %.3f um" $m9_offset $stretch]
+set stretch [longest_stretch $m9_offset]
+puts [format "M9 straps: %.3f um wide, first centre %.3f um, longest rail stretch without a stack %.3f um" \
+  $m9_width $m9_offset $stretch]
 if {$stretch > $rail_feed_limit} {
-  error "no M9 offset feeds every rail within $rail_feed_limit um"
+  error "the M9 straps feed some rail only every $stretch um, over the limit of $rail_feed_limit um"
 }
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
 }
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
@@ -173,7 +163,7 @@ proc stripe_gaps {inst} {
 # SRAMs under it must have their stripes on the same heights.
 proc bridge_span {under y0 y1} {
   set gaps [stripe_gaps [lindex $under 0]]
-  set pitches [expr {round([dbu $::strap_width] / double([lindex $gaps 1] - [lindex $gaps 0]))}]
+  set pitches [expr {round([dbu $::m8_width] / double([lindex $gaps 1] - [lindex $gaps 0]))}]
   set step [$::m8 getMinStep]
   set best {}
   foreach bottom [lrange $gaps 0 end-$pitches] top [lrange $gaps $pitches end] {
@@ -492,6 +482,114 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "SRAM stacks ending on a bridge: $trimmed"
+
+# ROW-END FEEDS
+# A row piece that ends at an SRAM halo or at the core edge may run up to the
+# feed limit past its last stack, and a clock or repair buffer at that end then
+# loses 20 to 30 mV on the rails alone at the 833 ps activity. Where the nearest
+# stack of a net lies more than the reach from the end of a piece, an M7 column
+# of that net stands at the end, over all the rows that end there. It takes
+# stacks to its rails and vias to every M8 strap of its net that it crosses. A
+# column moves a track at a time away from the end until it clears every M7
+# shape of the other net.
+proc nearest_stack {net_name left right end} {
+  set best ""
+  foreach vertical $::straps {
+    lassign $vertical strap_net x0 - x1 -
+    if {$strap_net ne $net_name || $x0 < $left || $x1 > $right} {
+      continue
+    }
+    set distance [expr {abs(($x0 + $x1) / 2 - $end)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+set reach [dbu $row_end_reach]
+set ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {side end} [list left [$box xMin] right [$box xMax]] {
+    foreach net_name {VDD VSS} {
+      set distance [nearest_stack $net_name [$box xMin] [$box xMax] $end]
+      if {$distance eq "" || $distance > $reach} {
+        dict lappend ends [list $side $end $net_name] [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+set other_m7 {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach box [supply_shapes $net_name] {
+    if {![$box isVia] && [$box getTechLayer] eq $jumper_layer_object} {
+      dict lappend other_m7 [expr {$net_name eq "VDD" ? "VSS" : "VDD"}] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc clear_of {boxes x0 y0 x1 y1 gap} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x1 + $gap && $bx1 > $x0 - $gap && $by0 < $y1 + $gap && $by1 > $y0 - $gap} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set columns_made 0
+set unfed_columns 0
+set m7_gap [dbu $row_end_spacing]
+dict for {key spans} $ends {
+  lassign $key side end net_name
+  set direction [expr {$side eq "left" ? 1 : -1}]
+  set offset [dbu [dict get $row_end_offset $net_name]]
+  # Rows that touch form one column.
+  set runs {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y0 y1
+    if {[llength $runs] && $y0 <= [lindex $runs end 1]} {
+      lset runs end 1 [expr {max([lindex $runs end 1], $y1)}]
+    } else {
+      lappend runs [list $y0 $y1]
+    }
+  }
+  foreach run $runs {
+    lassign $run y0 y1
+    set placed 0
+    for {set step 0} {$step < 40} {incr step} {
+      set centre [track_near [expr {$end + $direction * ($offset + $step * $track_pitch)}]]
+      set x0 [expr {$centre - $half_width}]
+      set x1 [expr {$centre + $half_width}]
+      if {[clear_of [dict get $other_m7 $net_name] $x0 $y0 $x1 $y1 $m7_gap]} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "no room for the $net_name row-end column at [um $end] um from [um $y0] to [um $y1] um"
+    }
+    odb::dbSBox_create [dict get $jumper_wires $net_name] $jumper_layer_object $x0 $y0 $x1 $y1 STRIPE
+    dict lappend other_m7 [expr {$net_name eq "VDD" ? "VSS" : "VDD"}] [list $x0 $y0 $x1 $y1]
+    incr columns_made
+    set crossed 0
+    foreach box [supply_shapes $net_name] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box xMin] <= $x0 && [$box xMax] >= $x1
+          && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed} {
+      incr unfed_columns
+    }
+  }
+}
+puts "row-end columns: $columns_made on $jumper_layer, $unfed_columns of them crossing no M8 strap"
 
 # RAIL STACKS
 # The stacks onto the jumpers keep one column of cuts for the same reasons.

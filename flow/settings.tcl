@@ -76,9 +76,11 @@ set pin_corner_gap 2.0
 set rail_layers {M1 M2}
 set rail_width 0.018
 set strap_layers {M8 M9}
-set strap_width 1.6
-set m8_pitch 20.0                         ;# one VDD and one VSS strap each pitch
+set m8_width 1.6
+set m8_pitch 10.0                       ;# one VDD and one VSS strap each pitch
+set m9_width 1.6
 set m9_pitch 9.984                        ;# longest stretch of rail between feeds, 156 M7 tracks
+set m9_first_centre 3.520                 ;# the bump feed points stand on these centres, kept from release 1.0
 set rail_feed_limit 10.0                  ;# longest rail from a feed to the next feed or its end
 set m8_offset 5.0
 set bridge_clearance 0.08                 ;# M8 fill to the other net, the deck's spacing at 80 nm pad ends
@@ -88,6 +90,9 @@ set jumper_reach 2.5                      ;# past each edge of the strap that it
 set jumper_landing 1.0                    ;# end of the jumper that takes the via to M9
 set jumper_overhang 0.09                  ;# past the last rail that it covers
 set jumper_feet 2                         ;# stacks that take each end of an SRAM jumper to M9
+set row_end_reach 2.5                     ;# a row end farther than this from a stack of a net gets a column
+set row_end_offset {VDD 0.8 VSS 1.8}      ;# column centre from the row end, before it clears other M7
+set row_end_spacing 0.1                   ;# M7 to the other net
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0
