@@ -162,22 +162,31 @@ $(GDS): $(LAYOUT_DIR)/gds/inputs.sha256
 	@test -s $@
 
 # HAND-OFF VIEWS
-# One session a view: the abstract gives the LEF, netlist and both modes' SDC, and each corner its Liberty and SPEF.
+# One session a view: the abstract gives the LEF and netlist, each grade's period both modes' SDC, and each
+# corner its Liberty and SPEF.
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
+VIEW_PERIODS := 943 833
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP).$(corner).lib)
 VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
-VIEW_ABSTRACT := $(addprefix $(VIEW_DIR)/$(TOP).,v func.sdc shift.sdc)
-VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS)
+VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).v
+VIEW_FUNC_SDCS := $(foreach period,$(VIEW_PERIODS),$(VIEW_DIR)/$(TOP).func_$(period).sdc)
+VIEW_SDCS := $(VIEW_FUNC_SDCS) $(foreach period,$(VIEW_PERIODS),$(VIEW_DIR)/$(TOP).shift_$(period).sdc)
+VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS)
 
-views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
+views: $(VIEW_DIR)/$(TOP).lef $(VIEW_FUNC_SDCS) $(VIEW_LIBS)
 
 $(VIEW_DIR)/inputs.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).odb flow/views.tcl $(VIEW_TIMER_TCL) $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) period=$(CORE_PERIOD) $(PNR_VERSION))
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
-	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/abstract.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=abstract SHIFT_SDC=$(SHIFT_SDC))
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/abstract.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=abstract)
 	@test -s $@
+
+$(VIEW_FUNC_SDCS): $(VIEW_DIR)/$(TOP).func_%.sdc: $(VIEW_DIR)/inputs.sha256
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/constraints_$*.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=constraints \
+	  CORE_PERIOD=$* SHIFT_SDC=$(SHIFT_SDC))
+	@test -s $@ && test -s $(VIEW_DIR)/$(TOP).shift_$*.sdc
 
 $(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/inputs.sha256
 	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/$*.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=$* \
@@ -185,6 +194,8 @@ $(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/inputs.sha256
 	@test -s $@
 
 $(VIEW_ABSTRACT): $(VIEW_DIR)/$(TOP).lef ;
+
+$(VIEW_DIR)/$(TOP).shift_%.sdc: $(VIEW_DIR)/$(TOP).func_%.sdc ;
 
 $(VIEW_SPEFS): $(VIEW_DIR)/$(TOP).%.spef: $(VIEW_DIR)/$(TOP).%.lib ;
 
@@ -303,6 +314,19 @@ $(LIBERTY_CHECKS): liberty-check-%: $(VIEW_DIR)/$(TOP).%.lib $(VIEW_DIR)/$(TOP).
 	python3 scripts/check_liberty.py --lib $< --corner $* --def $(LAYOUT_FINAL_DIR)/$(TOP).def \
 	  --spef $(VIEW_DIR)/$(TOP).$*.spef --sdc $(SDC) --settings flow/settings.tcl \
 	  --work $(VIEW_CHECK_DIR)/liberty_$* --threads $(THREADS) 2>&1 | tee $(VIEW_CHECK_DIR)/liberty_$*.txt
+
+# DROP AT PLACEMENT
+# The static drop of the placed layout, with the cell power of the 833 ps sign-off run (its power table) and
+# 3 mW for each SRAM. Sign-off's own drop check extracts the routed nets for its power, so it reads only the
+# final layout.
+IR_POWER ?= build/signoff/$(TOP)_1200/power/instances.tsv
+
+.PHONY: ir-placed
+
+ir-placed: $(BUILD_DIR)/detail_place/$(TOP).odb $(BUILD_DIR)/pdn/power_sources.toml scripts/ir_placed.tcl
+	@test -s $(IR_POWER) || { echo "IR PLACED FAIL: no power table $(IR_POWER)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(call run_flow,scripts/ir_placed.tcl,$(CHECK_DIR)/ir_placed.txt,IR_STAGE=detail_place IR_POWER=$(IR_POWER))
 
 # FOOTPRINT
 # The signal pins of the final DEF and the supply shapes of the LEF view against those of release 1.0, which

@@ -4,18 +4,19 @@ source $flow_dir/procs.tcl
 set_thread_count $threads
 set reports [stage_dir views]
 
-# Each session writes one view set: VIEW=abstract gives the LEF, netlist and SDC, and VIEW=slow, typical or fast
-# the Liberty model and SPEF of that corner. With several corners in one session the fast model took the slow
-# clock-to-output, which hides hold misses at the top.
+# Each session writes one view set: VIEW=abstract gives the LEF and netlist, VIEW=constraints the SDC of both
+# modes at the period in CORE_PERIOD, and VIEW=slow, typical or fast the Liberty model and SPEF of that corner.
+# With several corners in one session the fast model took the slow clock-to-output, which hides hold misses at
+# the top.
 set view $::env(VIEW)
 set corners {slow _SS_ typical _TT_ fast _FF_}
-if {$view ne "abstract" && ![dict exists $corners $view]} {
-    error "VIEW is $view, not abstract, slow, typical or fast"
+if {$view ni {abstract constraints} && ![dict exists $corners $view]} {
+    error "VIEW is $view, not abstract, constraints, slow, typical or fast"
 }
 
 # LIBRARIES
 # The corner's cell views follow the slow list by name. The SRAM has one typical view, which serves every corner.
-set corner_tag [expr {$view eq "abstract" ? "_SS_" : [dict get $corners $view]}]
+set corner_tag [expr {[dict exists $corners $view] ? [dict get $corners $view] : "_SS_"}]
 foreach library $slow_libs {
     read_liberty [string map [list _SS_ $corner_tag] $library]
 }
@@ -26,18 +27,21 @@ read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
 
 if {$view eq "abstract"} {
-    # ABSTRACT, NETLIST AND CONSTRAINTS
+    # ABSTRACT AND NETLIST
+    write_abstract_lef -bloat_occupied_layers $reports/$design.lef
+    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
+} elseif {$view eq "constraints"} {
+    # CONSTRAINTS
     # Each mode's SDC is written as read on this layout, so its port delays name their reference pins. The first
     # set_mode takes over the default mode and drops what the shift SDC set there.
+    set period $::env(CORE_PERIOD)
     read_sdc_strict [setting_from_env SHIFT_SDC $root_dir/constraints/shift.sdc]
     set_propagated_clock [all_clocks]
-    write_sdc $reports/$design.shift.sdc
+    write_sdc $reports/$design.shift_$period.sdc
     set_mode func
     read_sdc_strict $func_sdc
     set_propagated_clock [all_clocks]
-    write_sdc $reports/$design.func.sdc
-    write_abstract_lef -bloat_occupied_layers $reports/$design.lef
-    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
+    write_sdc $reports/$design.func_$period.sdc
 } else {
     # CONSTRAINTS
     # The model counts the driving cell of the clock port into every arc (25 ps), so the top would read hold from

@@ -22,6 +22,7 @@ checks=(
   "liberty_typical|liberty-check-typical|^LIBERTY typical (PASS|FAIL)"
   "liberty_fast|liberty-check-fast|^LIBERTY fast (PASS|FAIL)"
   "footprint|footprint-check|^FOOTPRINT (PASS|FAIL)"
+  "ir_placed|ir-placed|^IR PLACED (PASS|FAIL)"
 )
 
 # A check passes only when its target succeeds and its log holds its result line.
