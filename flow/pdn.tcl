@@ -487,12 +487,14 @@ puts "SRAM stacks ending on a bridge: $trimmed"
 # A row piece that ends at an SRAM halo or at the core edge may run up to the
 # feed limit past its last stack, and a clock or repair buffer at that end then
 # loses 20 to 30 mV on the rails alone at the 833 ps activity. Where the nearest
-# stack of a net lies more than the reach from the end of a piece, an M7 column
-# of that net stands at the end, over all the rows that end there. It takes
-# stacks to its rails and vias to every M8 strap of its net that it crosses. A
-# column moves a track at a time away from the end until it clears every M7
-# shape of the other net.
-proc nearest_stack {net_name left right end} {
+# M9 strap of a net lies more than the reach from the end of a piece, M7 pieces
+# of that net stand at the end, over all the rows that end there. Like the
+# jumpers, each piece is short, centred on an M8 strap of its net, and takes a
+# via to that strap and a stack to every rail of its net under it. The column
+# moves a track at a time away from the end until it clears the other net's M7
+# and M9, since a piece under an M9 strap of the other net would block its
+# stacks.
+proc nearest_strap {net_name left right end} {
   set best ""
   foreach vertical $::straps {
     lassign $vertical strap_net x0 - x1 -
@@ -507,28 +509,8 @@ proc nearest_stack {net_name left right end} {
   return $best
 }
 
-set reach [dbu $row_end_reach]
-set ends {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach {side end} [list left [$box xMin] right [$box xMax]] {
-    foreach net_name {VDD VSS} {
-      set distance [nearest_stack $net_name [$box xMin] [$box xMax] $end]
-      if {$distance eq "" || $distance > $reach} {
-        dict lappend ends [list $side $end $net_name] [list [$box yMin] [$box yMax]]
-      }
-    }
-  }
-}
-
-set other_m7 {VDD {} VSS {}}
-foreach net_name {VDD VSS} {
-  foreach box [supply_shapes $net_name] {
-    if {![$box isVia] && [$box getTechLayer] eq $jumper_layer_object} {
-      dict lappend other_m7 [expr {$net_name eq "VDD" ? "VSS" : "VDD"}] \
-        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+proc other_net {net_name} {
+  return [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
 }
 
 proc clear_of {boxes x0 y0 x1 y1 gap} {
@@ -541,14 +523,47 @@ proc clear_of {boxes x0 y0 x1 y1 gap} {
   return 1
 }
 
-set columns_made 0
-set unfed_columns 0
-set m7_gap [dbu $row_end_spacing]
+set reach [dbu $row_end_reach]
+set ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {side end} [list left [$box xMin] right [$box xMax]] {
+    foreach net_name {VDD VSS} {
+      set distance [nearest_strap $net_name [$box xMin] [$box xMax] $end]
+      if {$distance eq "" || $distance > $reach} {
+        dict lappend ends [list $side $end $net_name] [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Shapes that a piece of a net must clear: the other net's M7 and M9, and the
+# M8 straps of its own net, which it must cross.
+set blocking {VDD {} VSS {}}
+set m8_straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach box [supply_shapes $net_name] {
+    if {[$box isVia]} {
+      continue
+    }
+    set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layer [[$box getTechLayer] getName]
+    if {$layer in [list $jumper_layer M9]} {
+      dict lappend blocking [other_net $net_name] $shape
+    } elseif {$layer eq "M8"} {
+      dict lappend m8_straps $net_name $shape
+    }
+  }
+}
+
+set piece_limit [dbu $row_end_piece]
+set piece_gap [dbu $row_end_spacing]
+set row_end_pieces 0
+set row_end_columns 0
 dict for {key spans} $ends {
   lassign $key side end net_name
   set direction [expr {$side eq "left" ? 1 : -1}]
   set offset [dbu [dict get $row_end_offset $net_name]]
-  # Rows that touch form one column.
   set runs {}
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span y0 y1
@@ -561,11 +576,11 @@ dict for {key spans} $ends {
   foreach run $runs {
     lassign $run y0 y1
     set placed 0
-    for {set step 0} {$step < 40} {incr step} {
+    for {set step 0} {$step < 80} {incr step} {
       set centre [track_near [expr {$end + $direction * ($offset + $step * $track_pitch)}]]
       set x0 [expr {$centre - $half_width}]
       set x1 [expr {$centre + $half_width}]
-      if {[clear_of [dict get $other_m7 $net_name] $x0 $y0 $x1 $y1 $m7_gap]} {
+      if {[clear_of [dict get $blocking $net_name] $x0 $y0 $x1 $y1 $piece_gap]} {
         set placed 1
         break
       }
@@ -573,23 +588,45 @@ dict for {key spans} $ends {
     if {!$placed} {
       error "no room for the $net_name row-end column at [um $end] um from [um $y0] to [um $y1] um"
     }
-    odb::dbSBox_create [dict get $jumper_wires $net_name] $jumper_layer_object $x0 $y0 $x1 $y1 STRIPE
-    dict lappend other_m7 [expr {$net_name eq "VDD" ? "VSS" : "VDD"}] [list $x0 $y0 $x1 $y1]
-    incr columns_made
-    set crossed 0
-    foreach box [supply_shapes $net_name] {
-      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box xMin] <= $x0 && [$box xMax] >= $x1
-          && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        set crossed 1
-        break
+
+    # One piece for each M8 strap of the net that crosses the column, reaching
+    # halfway to the next strap, at most the piece limit long, and kept on the
+    # run's end rows where the limit trims it.
+    set centres {}
+    foreach strap [dict get $m8_straps $net_name] {
+      lassign $strap sx0 sy0 sx1 sy1
+      set middle [expr {($sy0 + $sy1) / 2}]
+      if {$sx0 <= $x0 && $sx1 >= $x1 && $sy1 > $y0 && $sy0 < $y1} {
+        lappend centres $middle
       }
     }
-    if {!$crossed} {
-      incr unfed_columns
+    set centres [lsort -integer -unique $centres]
+    foreach centre_y $centres index [lsearch -all $centres *] {
+      set low [expr {$index == 0 ? $y0 : ([lindex $centres $index-1] + $centre_y) / 2 + $piece_gap / 2}]
+      set high [expr {$index == [llength $centres] - 1 ? $y1 : ($centre_y + [lindex $centres $index+1]) / 2 - $piece_gap / 2}]
+      set low [expr {max($low, $y0)}]
+      set high [expr {min($high, $y1)}]
+      if {$high - $low > $piece_limit} {
+        if {$low == $y0} {
+          set high [expr {$low + $piece_limit}]
+        } elseif {$high == $y1} {
+          set low [expr {$high - $piece_limit}]
+        } else {
+          set low [expr {$centre_y - $piece_limit / 2}]
+          set high [expr {$centre_y + $piece_limit / 2}]
+        }
+      }
+      if {$low >= $high} {
+        continue
+      }
+      odb::dbSBox_create [dict get $jumper_wires $net_name] $jumper_layer_object $x0 $low $x1 $high STRIPE
+      dict lappend blocking [other_net $net_name] [list $x0 $low $x1 $high]
+      incr row_end_pieces
     }
+    incr row_end_columns
   }
 }
-puts "row-end columns: $columns_made on $jumper_layer, $unfed_columns of them crossing no M8 strap"
+puts "row-end columns: $row_end_columns on $jumper_layer, in $row_end_pieces pieces of at most [um $piece_limit] um"
 
 # RAIL STACKS
 # The stacks onto the jumpers keep one column of cuts for the same reasons.

@@ -92,7 +92,8 @@ set jumper_overhang 0.09                  ;# past the last rail that it covers
 set jumper_feet 2                         ;# stacks that take each end of an SRAM jumper to M9
 set row_end_reach 2.5                     ;# a row end farther than this from a stack of a net gets a column
 set row_end_offset {VDD 0.8 VSS 1.8}      ;# column centre from the row end, before it clears other M7
-set row_end_spacing 0.1                   ;# M7 to the other net
+set row_end_spacing 0.1                   ;# M7 to the other net, and between pieces
+set row_end_piece 9.8                     ;# longest piece, under the floorplan check's 10 um for supply off M8/M9
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0
