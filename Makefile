@@ -392,6 +392,7 @@ checksums:
 # Every part fails the run on its first failure, and build/ci/times.txt keeps how long each took.
 # Mutants join the function checks once the bench passes, and coverage at RTL freeze.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_DESIGN_CHECKS := lock,design
 
 # timed(part, command)
 define timed
@@ -413,7 +414,7 @@ ci-start:
 ci-function: ci-start
 	$(call timed,function,signoff run signoff/$(TOP)_1200.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out $(CI_DIR)/signoff_function -j $(THREADS))
-	$(call timed,design at 943 ps,signoff run signoff/$(TOP).toml --only lock,design \
+	$(call timed,design at 943 ps,signoff run signoff/$(TOP).toml --only $(CI_DESIGN_CHECKS) \
 	  --out $(CI_DIR)/signoff_design -j $(THREADS))
 
 ci-flow: ci-start
