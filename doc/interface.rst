@@ -29,7 +29,7 @@ An output marked "none" is a data output with no reset, and its value then has n
      - north
      -
      -
-     - core clock, 943 ps in functional mode, 4 ns in shift mode
+     - core clock, 943 ps or 833 ps in functional mode by speed grade, 4 ns in shift mode
    * - ``rst_n``
      - 1
      - in
@@ -162,7 +162,7 @@ Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output sees a 10 fF loa
      - input delay
      - output delay
    * - ``s_axis_*``
-     - functional (943 ps)
+     - functional (943 or 833 ps)
      - 0 to 380 ps
      - 0 to 380 ps
    * - ``m_axis_*``
@@ -423,8 +423,8 @@ A dropped or absent own vector gives a zero stream.
    * - others
      - zero
 
-This is the status beat of release 1.1, which is release 1.0 with the ECO in eco/.
-In release 1.0 bits [51:44] are zero, and every other bit, beat and cycle is the same in both releases.
+This is the status beat of releases 1.1 and 2.0.
+In release 1.0 bits [51:44] are zero, and every other bit, beat and cycle is the same in all three releases.
 
 A tone's packet starts once its eight words and its status are written to the output buffer.
 The last tone of a sounding therefore leaves without waiting for later tones.

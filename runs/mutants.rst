@@ -36,3 +36,7 @@ The port dumps were then taken again at 2 lanes, once and outside the make targe
 - ``word_index[2]`` inverted: the dumps equal the unmutated ones in every cycle. Every header beat reloads the word index, and nothing reads it while the ingest waits for a header.
 - ``read_hit`` stuck at 1, as drawn (``read_hit[0]`` only): the dumps equal the unmutated ones in every cycle. The extra reads of SRAM 0 return the slot of the tone before, which SRAM 0 had read last anyway, and would differ only if that slot had been written again 64 tones later, which no run reaches.
 - The same stuck bit on ``read_hit[1]``, which is not drawn, does show at the ports: ``m_axis_tdata`` shows word 7 of the current packet early, with ``m_axis_tvalid`` low, in 8 cycles of four runs. The interface gives ``m_axis_tdata`` no meaning while ``m_axis_tvalid`` is low, so the bench does not check it.
+
+Release 2.0 has the RTL of release 1.1 in ``rtl/`` and the locked bench of release 1.1 in ``tb/``.
+Its mutants check (CI run of commit aa707bd, configuration ``hawthorn_nse_1200``) catches 29 of 30 and 19 of 20, one more set aside by rule, and the survivors are the same two: ``read_hit`` stuck at 1 (now ``nse_output_buffer.sv:101``, since the dropped masks moved the line) and ``word_index[2]`` inverted (``nse_ingest.sv:156``).
+No new survivor appeared, and the bench is locked for this release, so no test was added.

@@ -24,3 +24,12 @@ eco_dev,working tree (ECO stage as in 64947fa),signoff,0.034339,0.000,0.008763,0
 record_de22566,de22566,signoff,0.034339,0.000,0.009295,0,0,7962.5,49808,"release 1.0 of make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 29 checks; final DEF and GDS digest equal to record_4cea7b2's; own checks all pass; runs/record_de22566.rst"
 record_de22566_eco,de22566,signoff,0.034339,0.000,0.008763,0,0,7964.0,49824,"release 1.1 of the same run: SIGNOFF PASS on hawthorn_nse-eco, 30 checks with frozen; 16 cells added, 0 moved or removed, 43 nets rerouted; own checks all pass; runs/record_de22566.rst, runs/eco_dropped_masks.rst"
 release_9c8bc7d,9c8bc7d,signoff,0.034339,0.000,0.008763,0,0,7964.0,49824,"signoff run --release on hawthorn_nse-eco on the build of record_de22566: SIGNOFF PASS, 31 checks, record 17 of 17, nothing pending; release 1.1; runs/record_de22566.rst"
+base833_flow,9c8bc7d (final layout of record_de22566),timing at 833 ps,-0.0829,-19.927,not timed,0,0,7964.0,49824,"release 1.1 layout timed at 833 ps with the flow's extraction at SS: 489 failing endpoints, lane and normalization families; runs/baseline_833.rst"
+base833_signoff,9c8bc7d (final layout of record_de22566),signoff --only slack power ir,-0.075661,-15.98,0.008763,0,0,7964.0,49824,"the same layout under hawthorn_nse_1200: 416 of 22664 endpoints miss; 67.6 mW; IR VDD 3.01% at 124.0 147.7 um, VSS 2.35%; runs/baseline_833.rst"
+t0,working tree (after f490266),final,0.01471,0.000,0.01234,0,0,16608,50975,"1.1 RTL synthesized and laid out at 833 ps with the 1.1 grid, flow extraction; SLVT 12.15%; runs/rtl_trials_833.rst"
+x_norm,working tree (after f490266),final,0.02204,0.000,0.00535,0,0,16762,51876,"shift amount of the coefficient narrowing registered in two copies; SLVT 13.52%; no equivalence proof, not kept; runs/rtl_trials_833.rst"
+x_booth1,working tree (after f490266),final,0.01878,0.000,0.01317,0,0,16783,51412,"x_norm and the lane operand registered as radix-4 digits; SLVT 10.04%; no equivalence proof, not kept; runs/rtl_trials_833.rst"
+x_booth2,working tree (after f490266),final,0.01781,0.000,0.01249,0,0,16822,52105,"x_booth1 with two copies of the digits; SLVT 10.15%; not kept; runs/rtl_trials_833.rst"
+grid_1_1,working tree (x_norm RTL),signoff --only power ir,0.02204,0.000,0.00535,0,0,16762,51876,"1.1 grid at 833 ps: 69.2 mW; IR VDD 3.02%, VSS 4.08% at clkbuf_5_11__f_clk 89.26 147.69 um; runs/power_grid_833.rst"
+grid_m8_10,working tree (x_norm RTL),signoff --only power ir,0.01545,0.000,0.01327,0,0,16670,,"M8 straps every 10 um: 69.3 mW; IR VDD 3.115% at 124.2 143.91 um, VSS within 3%; runs/power_grid_833.rst"
+grid_columns,working tree (x_norm RTL),signoff --only layout and timing checks,0.02000,0.000,0.01146,0,0,,,"M8 every 10 um and 18 long M7 row-end columns: IR VDD 1.36%, VSS 1.52%; routing, lvs, slack, electrical pass; the floorplan check fails supply_layers and rail_feeds; runs/power_grid_833.rst"
