@@ -74,9 +74,11 @@ The golden was the 1.1 module as read by synthesis, and the candidate the change
 - Shift amount in two registers (``x_norm``): inconclusive from reset, with registers that no reset sets
   chosen after it, after 1,007 s (exit 2). The new registers agree with 29 - E only after the first energy
   result, and the checker found no relation that shows it.
-- Two copies of the exponent itself, reset with it: not equal (exit 1). The reset gives the root broadcast's
-  shift a defined value before the first energy, where the old exponent has none, and only the sequencer
-  keeps that broadcast from happening.
+- Two copies of the exponent itself, reset with it: not equal (exit 1), with the difference on the output
+  ``broadcast_shift``. As we read it, the reset gives the root broadcast's shift a defined value before the
+  first energy, where the old exponent has none, and only the sequencer keeps that broadcast from happening.
+  No trace was written, so this reading was not confirmed.
+- The verdict lines are in ``tools/logs/rtl_trials_833.txt``.
 
 None of the changes was proved, so none was kept.
 Release 2.0 keeps the RTL of release 1.1, and the grade is closed by synthesis at 833 ps, SLVT on the failing
