@@ -24,7 +24,7 @@ def family(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="group failing endpoints by unit and path family")
+    parser = argparse.ArgumentParser(description="group the endpoints of a slack table by unit and path family")
     parser.add_argument("table", help="endpoint table from report_paths.tcl (ENDPOINTS=1)")
     parser.add_argument("--families", type=int, default=30)
     args = parser.parse_args()
@@ -40,10 +40,11 @@ def main():
                 raise SystemExit(f"{args.table}:{number}: cannot parse {line!r}")
             rows.append((float(fields[0]), fields[1], fields[2], int(fields[3])))
     if not rows:
-        raise SystemExit(f"{args.table}: no failing endpoint")
+        raise SystemExit(f"{args.table}: no endpoint")
 
-    print(f"failing endpoints {len(rows)}  WNS {min(r[0] for r in rows):.1f} ps  "
-          f"TNS {sum(r[0] for r in rows):.1f} ps")
+    # The table holds the endpoints below the slack that report_paths.tcl was given (0 ps: the failing ones).
+    print(f"endpoints {len(rows)}  worst {min(r[0] for r in rows):.1f} ps  "
+          f"sum {sum(r[0] for r in rows):.1f} ps")
     print()
     print(f"{'unit':40} {'count':>6} {'WNS':>8} {'TNS':>9}")
     units = defaultdict(list)
