@@ -162,24 +162,24 @@ Five findings stand.
      - The shift constraints bound ``rst_n`` by a fixed 943 ps, and the grade allows at most 833 ps, so the grade's constraint check fails in ``shift`` with a recorded bound of 0.943 ns. With one design description the bench would also run the power workload at 943 ps, 13% off the grade's period.
      - serious
      - Both modes' constraints take the period from ``CORE_PERIOD`` and bound ``rst_n`` by it. Each configuration sets the period for its modes and has a design description of its own, ``design.json`` at 943 ps and ``design_1200.json`` at 833 ps (specification, Speed grades).
-     - sign-off's ``sdc``, ``constrained`` and ``power`` checks of ``hawthorn_nse_1200`` in ``func`` and ``shift``, and of ``hawthorn_nse`` at 943 ps, in run ``record_0d1d550``
+     - sign-off's ``sdc``, ``constrained`` and ``power`` checks of ``hawthorn_nse_1200`` in ``func`` and ``shift``, and of ``hawthorn_nse`` at 943 ps, in run ``record_8619552``
    * - 20
      - The port shares at 833 ps were given without the 28 ps of uncertainty (453, 383 and 363 ps instead of 425, 355 and 335 ps), and ``m_axis_tready``, the one input with logic behind its pin, was left out of the path families.
      - moderate
      - Shares restated (specification, Speed grades). The ``m_axis_tready`` cone is a family of the baseline list.
-     - the baseline at 833 ps (``m_axis_tready`` to ``m_axis_tdata`` at -3.6 ps, depth 5, on the 1.1 layout, runs/baseline_833.rst) and sign-off's port slack under ``hawthorn_nse_1200`` in run ``record_0d1d550``
+     - the baseline at 833 ps (``m_axis_tready`` to ``m_axis_tdata`` at -3.6 ps, depth 5, on the 1.1 layout, runs/baseline_833.rst) and sign-off's port slack under ``hawthorn_nse_1200`` in run ``record_8619552``
    * - 21
      - A scan-port budget written as 208 ps is below the grade's floor of 25% of 833 ps (208.25 ps), so it fails on every scan port.
      - moderate
      - The budget is a quarter of the period as computed in ``constraints/func.sdc``.
-     - sign-off's ``sdc`` check of ``hawthorn_nse_1200`` in run ``record_0d1d550``
+     - sign-off's ``sdc`` check of ``hawthorn_nse_1200`` in run ``record_8619552``
    * - 22
      - The drop at 1.2 GHz was estimated as an average. Where logic current dominates, 2.67% scales by 1.132 to about 3.02%, over the limit before any cell is added for timing.
      - moderate
      - The grid is sized at the floorplan to at most 2.8% at placement at the 833 ps activity. The 1.1 layout read 3.01% at 833 ps, and the first 2.0 layout 3.02% on VDD and 4.08% on VSS, at cells at rail ends beside the SRAM halos. M8 straps are now every 10 um, and an M7 column stands at every rail end more than 2.5 um from a stack of its net (runs/power_grid_833.rst).
-     - ``make ir-placed`` (the project's drop estimate of the placed layout with sign-off's power table, at most 2.8%) and sign-off's ``ir`` of ``hawthorn_nse_1200`` on the final layout, in run ``record_0d1d550``
+     - ``make ir-placed`` (the project's drop estimate of the placed layout with sign-off's power table, at most 2.8%) and sign-off's ``ir`` of ``hawthorn_nse_1200`` on the final layout, in run ``record_8619552``
    * - 23
      - A new M9 pitch breaks the common footprint. The M9 straps are 1.6 um wide on a 4.992 um step from x = 3.520 um, and the bump feed points stand on them. At another pitch a feed point lies on neither net's strap, so bumps placed for one grade miss the other.
      - moderate
      - M9 keeps the 1.0 centres, pitch and width, with the first centre fixed in the settings. A wider M9 was tried and left some rail pieces 10.8 um from a stack. The added conductance comes from M8 and the M7 columns.
-     - ``make footprint-check`` (signal pins and M9 supply shapes against the 1.0 table, seen to fail on a moved pin), sign-off's ``rebuilt`` check of ``signoff/power_sources.toml`` and its ``ir`` with the unchanged feed points, in run ``record_0d1d550``
+     - ``make footprint-check`` (signal pins and M9 supply shapes against the 1.0 table, seen to fail on a moved pin), sign-off's ``rebuilt`` check of ``signoff/power_sources.toml`` and its ``ir`` with the unchanged feed points, in run ``record_8619552``

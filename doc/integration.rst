@@ -4,18 +4,18 @@ Hawthorn-NSE integration notes
 Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, of 210.384 x 151.200 um, placed three times in the SoC, once per radio.
 Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock, the supply grid and the reset sequence given here.
 Ports, packet formats and the reset sequence are defined in the interface document.
-Figures below come from the sign-off runs of ``record_de22566`` and the project's own checks on the same layouts (``runs/record_de22566.rst``), and are the same for releases 1.0 and 1.1 unless a release is named.
+Figures below come from the sign-off runs of ``record_8619552`` and the project's own checks on the same layout (``runs/record_8619552.rst``).
 
-Release 1.1
------------
+Speed grades
+------------
 
-Release 1.1 is release 1.0 with the ECO in eco/, which adds the foreign and own dropped masks to the status beat (interface document, section Output packets).
-Nothing else changes for the parent.
-Sign-off's frozen check holds the 1.1 layout to the 1.0 one with no change in ports, pin shapes, pin order, outline, clock tree or the place of any 1.0 cell, so the LEF, the pin table below and the power grid are those of 1.0.
-The ECO adds 16 gates beside the output buffer's registers and reroutes 43 nets near them.
-The 1.1 timing models are written from the 1.1 layout and pass the Liberty check against it. The 1.0 models were also checked once against the 1.1 layout by the same script, at SS and FF, and passed at every sampled arc (worst 0.82 ps at SS, run by hand on the final DEF of ``record_de22566``, runs/eco_dropped_masks.rst), so a parent timed with the 1.0 models sees the same port timing.
-Power and drop are unchanged at the figures below.
-``make handoff RELEASE=1.1`` builds and collects the 1.1 views in ``build/hawthorn_nse_eco/handoff/``, and ``make handoff`` still builds those of 1.0.
+Release 2.0 is one layout, signed off at 943 ps (1.06 GHz, configuration ``signoff/hawthorn_nse.toml``) and at 833 ps (1.2 GHz, ``signoff/hawthorn_nse_1200.toml``), so parts can be sorted into two grades from one design.
+Both grades have the same GDS, LEF, netlist, SPEF and timing models, and the same footprint and pins as releases 1.0 and 1.1.
+Only the constraints differ, and ``make handoff`` writes both modes' SDC at each period (``hawthorn_nse.func_943.sdc``, ``func_833``, ``shift_943``, ``shift_833``).
+The function is that of release 1.1, with the dropped masks in the status beat (interface document, section Output packets).
+
+For the parent, the change from release 1.1 is in the supply grid: M8 straps every 5 um in place of 10, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds at rail ends inside the block.
+The M9 straps and the bump feed points are those of release 1.0, so a parent's bump plan serves every release.
 
 Views
 -----
@@ -45,8 +45,8 @@ None of them is committed.
      - ``hawthorn_nse.slow.spef``, ``.typical.spef``, ``.fast.spef``
      - extracted with the PDK's rules in the session of each model
    * - constraints
-     - ``hawthorn_nse.func.sdc``, ``hawthorn_nse.shift.sdc``
-     - each mode's constraints as read on the final layout
+     - ``hawthorn_nse.func_943.sdc``, ``.shift_943.sdc``, ``.func_833.sdc``, ``.shift_833.sdc``
+     - each mode's constraints at each grade's period, as read on the final layout, one session a period
    * - placement script
      - ``flow/bitslice.tcl`` and ``hawthorn_nse.sites.tsv``
      - the script places the scripted registers and writes their sites
@@ -74,10 +74,10 @@ The sample bus has two register stages on ``clk`` inside the block, so the FFT a
 Clock
 -----
 
-The block has one clock pin, ``clk``, driven at 943 ps in functional mode (``core_clk``) and at 4 ns during scan shift (``scan_clk``).
+The block has one clock pin, ``clk``, driven at 943 ps or 833 ps in functional mode (``core_clk``), by grade, and at 4 ns during scan shift (``scan_clk``).
 The block's tree starts at the pin and reaches every register and the six SRAM clock pins.
 
-.. list-table:: Clock arrival at the registers (run ``record_de22566``, both releases, ``scripts/check_clock_tree.py``)
+.. list-table:: Clock arrival at the registers (run ``record_8619552``, ``scripts/check_clock_tree.py``, the same in both grades)
    :header-rows: 1
 
    * - corner
@@ -86,20 +86,20 @@ The block's tree starts at the pin and reaches every register and the six SRAM c
      - skew (ps)
      - SRAMs after the mean register (ps)
    * - SS
-     - 200.6
-     - 215.9
-     - 22.7
-     - up to +19.7
+     - 199.7
+     - 214.2
+     - 23.7
+     - up to +12.8
    * - TT
-     - 148.2
-     - 161.3
-     - 18.5
-     - up to +18.9
+     - 144.8
+     - 157.4
+     - 20.2
+     - up to +13.1
    * - FF
-     - 119.3
-     - 131.9
-     - 18.2
-     - up to +18.8
+     - 115.2
+     - 128.2
+     - 20.1
+     - up to +13.4
 
 Port budgets
 ------------
@@ -115,16 +115,16 @@ The parent balances its tree so that the block's ``clk`` pin is reached that muc
      - the block's share at SS
    * - ingest (``s_axis_*``)
      - 380 ps
-     - the rest of the 943 ps period, less uncertainty
+     - 535 ps at 943 ps, 425 ps at 833 ps (the rest of the period, less 28 ps of uncertainty)
    * - output stream (``m_axis_*``)
      - 450 ps
-     - the same
+     - 465 ps, 355 ps
    * - sample bus
      - 470 ps
-     - the same
+     - 445 ps, 335 ps
    * - scan ports
-     - 236 ps (a quarter of the period)
-     - the same
+     - a quarter of the period, 235.75 ps or 208.25 ps
+     - the rest of the period
 
 The parent's own path to or from the pin, from its register's clock to the pin with its own wire, must fit in its share at the slow corner, with 5% of derate, 28 ps of setup and 8 ps of hold uncertainty.
 Each input of the block is buffered once at the pin, and sign-off assumed a BUFx4 driving it and a 10 fF load on each output.
@@ -146,7 +146,8 @@ The sample bus has no reset and keeps running.
 Power
 -----
 
-Power on the sustained workload of the testbench is 61.9 mW at TT (run ``record_de22566``), of which 35.9 mW is the SRAMs, their Liberty figures plus 3 mW each, which the requirements set for IR analysis.
+Power on the sustained workload of the testbench, at TT (run ``record_8619552``), is 62.4 mW at 943 ps and 68.2 mW at 833 ps, of which 35.9 and 38.2 mW are the SRAMs, their Liberty figures plus 3 mW each, which the requirements set for IR analysis.
+The logic's share grows with the clock rate, and leakage (0.85 mW) does not.
 The SRAMs' figures rest on their typical view and that basis, so the power and drop figures are estimates.
 
 The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (vertical), 1.6 um wide.
@@ -157,19 +158,19 @@ The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (verti
    * - layer
      - pattern
    * - M8
-     - VDD and VSS straps alternating every 10 um from y = 7.16 um, joined over the SRAMs by bridges
+     - VDD and VSS straps alternating every 5 um from y = 7.16 um (10 um in releases 1.0 and 1.1), joined over the SRAMs by bridges
    * - M9
-     - VDD and VSS straps alternating every 4.992 um from x = 3.520 um (VDD first), across the whole die height
+     - VDD and VSS straps alternating every 4.992 um from x = 3.520 um (VDD first), across the whole die height, as in every release
    * - rails
-     - a via stack from M2 to M9 at least every 10 um along each rail, with M7 jumpers where an M8 strap of the other net covers the rail
+     - a via stack from M2 to M9 at least every 10 um along each rail, with M7 jumpers where an M8 strap of the other net covers the rail, and short M7 feeds on the M8 straps at rail ends beside the SRAMs and the core edge
 
 Static drop was analysed with the supply held ideal at the bump sites that the parent is expected to provide.
 Each net has a site every 50 um in both directions, and each site is given as points 4 um apart on the M9 straps under a 16 um pad, 80 points a net in all (``signoff/power_sources.toml``, written by the power grid stage).
-The drop is 2.67% on VDD and 2.10% on VSS at SS against the 3% limit.
+The drop is 1.32% on VDD and 1.51% on VSS at 943 ps, and 1.48% and 1.68% at 833 ps, against the 3% limit (2.67% and 2.10% in release 1.1 at 943 ps).
 
 That limit is the block's own share.
 The parent's grid and bumps drop further before they reach the M9 straps, and the two add.
-The SoC's supply budget for the block must therefore leave room for the parent's own drop on top of the block's 2.7%, and the parent's bumps or top straps must reach the M9 straps at the sites above, or nearer, to keep the block's share as analysed.
+The SoC's supply budget for the block must therefore leave room for the parent's own drop on top of the block's 1.7%, and the parent's bumps or top straps must reach the M9 straps at the sites above, or nearer, to keep the block's share as analysed.
 The parent may route nothing over the block on M1 to M9.
 
 Scan

@@ -1,0 +1,176 @@
+Release 2.0 record run
+======================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran in a clean clone of commit 8619552, with ``build/`` a link
+to an empty folder outside the clone.
+It built the layout at 833 ps from the RTL (synthesis to GDS, the views and the hand-off in about 4 minutes),
+ran the whole sign-off of ``hawthorn_nse`` at 943 ps and of ``hawthorn_nse_1200`` at 833 ps on that one layout,
+and then the project's own checks.
+Both gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels and faults not applicable, record written).
+
+Two earlier starts of this run were stopped.
+The first, on commit 0d1d550, was stopped when the project's floorplan check failed on the long M7 row-end
+columns of that grid (runs/power_grid_833.rst).
+The second, on commit aa707bd, could not start the 943 ps sign-off, because processes of the first start that
+were still ending had written into its output folder, which sign-off refuses.
+
+Results
+-------
+
+.. list-table:: Before and after (sign-off figures; SLVT from ``scripts/check_vt_share.py``)
+   :header-rows: 1
+
+   * - figure
+     - 1.1 at 943 ps (``record_de22566``)
+     - 2.0 at 943 ps
+     - 2.0 at 833 ps
+   * - setup at SS (TT, FF)
+     - +34.3 ps (+216.4, +268.9)
+     - +140.2 ps (+276.5, +316.7)
+     - +30.2 ps (+166.5, +206.7)
+   * - hold at SS, FF
+     - +21.5, +8.8 ps
+     - +16.9, +4.8 ps
+     - +16.9, +4.8 ps
+   * - shift setup at SS
+     - +875.3 ps
+     - +879.8 ps
+     - +769.8 ps
+   * - static drop VDD, VSS
+     - 2.67%, 2.10%
+     - 1.32%, 1.51%
+     - 1.48%, 1.68%
+   * - power on the workload at TT
+     - 61.9 mW
+     - 62.4 mW
+     - 68.2 mW
+   * - placed cells, synthesized cells
+     - 49,824, 41,354
+     - 50,475, 42,101
+     - the same layout
+   * - SLVT share
+     - 7.29%
+     - 11.32%
+     - the same layout
+   * - tone, channel
+     - 369, 92,821 cycles
+     - 369, 92,821 cycles
+     - 369, 92,821 cycles
+
+The layout has 651 more placed cells than release 1.1.
+Synthesis at 833 ps gave 747 more cells than at 943 ps from the same RTL, and it holds its paths with faster
+structures and more SLVT.
+Both grades read the same placement, so cells, SLVT share, area (8,033 um2 of cells, 53.7% of the core) and the
+DRC result (no marker beyond 55,344 of stock rules, LVS passing) are the same in both.
+
+At 833 ps the worst setup paths at SS are the normalization's coefficient products and the lane products
+(sign-off's report of the 833 ps run; the depth counts cells from the launch register's output).
+
+.. code-block:: text
+
+   +30.2 ps  u_normalize.coefficient_operand[3] -> partial_low[28]        depth 17
+   +31.7 ps  u_lane[0].product_im[0] -> sum_im[14]                         depth 20
+   +34.0 ps  u_normalize.partial_high[0] -> full_product[51]               depth 19
+   +36.7 ps  u_lane[1].operand_a[17] -> product_im[31]                     depth 22
+   +36.9 ps  u_lane[0].operand_a[17] -> cross_re[22]                       depth 17
+
+With the flow's own extraction at SS, 66 endpoints lie within 40 ps of failing at 833 ps, 57 of them in the
+lanes and 9 in the normalization unit, with the worst at +23.2 ps.
+
+.. list-table:: Families within 40 ps at 833 ps (flow extraction, SS)
+   :header-rows: 1
+
+   * - family (start to end)
+     - endpoints
+     - worst (ps)
+     - depth
+   * - lane ``product_im`` to ``sum_im``
+     - 3
+     - +23.2
+     - 20
+   * - normalize ``coefficient_operand`` to ``partial_low``
+     - 2
+     - +23.8
+     - 17
+   * - lane ``operand_a`` to ``cross_im``, ``product_re``, ``product_im``, ``cross_re``
+     - 42
+     - +28.1
+     - 17 to 24
+   * - normalize ``broadcast_v`` and ``broadcast_u`` to lane products
+     - 8
+     - +30.7
+     - 17 to 24
+   * - normalize ``partial_high`` to ``full_product``
+     - 2
+     - +30.8
+     - 19
+   * - sequencer ``stage3_restart`` to lane accumulators
+     - 3
+     - +34.8
+     - 23 to 25
+   * - normalize ``mantissa`` and ``coefficient_operand`` to partial products
+     - 5
+     - +34.8
+     - 16 to 20
+   * - lane ``product_re`` to ``sum_re``
+     - 1
+     - +38.0
+     - 20
+
+No ``m_axis_tready`` path is among them.
+The worst hold path at FF is the ingest input ``s_axis_tdata[124]`` into its first register
+(``u_ingest.input_data[124]``), through the port buffer only, at +4.8 ps with the input's minimum delay of
+zero.
+That is 4.0 ps less than the same kind of path gave in release 1.1, so the plan's hold floor of +8.8 ps at FF
+was not kept, though hold is met in both grades.
+
+Drop
+----
+
+The drop at 833 ps is 1.48% on VDD and 1.68% on VSS, at pass-through registers at the east and west core
+edges (``stage2_reg[11]`` at 209.6, 100.7 um and ``stage1_reg[218]`` at 0.8, 117.2 um).
+The hot spots of the baseline, at rail ends beside the feedback SRAMs, are gone.
+``make ir-placed``, the project's estimate of the placed layout with this run's power table at 833 ps, reads
+1.385% on VDD and 1.508% on VSS, within the 2.8% that the grid was sized to.
+The table's cells that the placed layout lacks (the clock tree and the repair buffers, 6.31 mW) are left out.
+
+Own checks
+----------
+
+All passed (``scripts/signoff_own.sh``):
+
+.. code-block:: text
+
+   scan_shift         PASS  SCAN SHIFT PASS: 16 chains, 256 pattern bits each
+   reset_xcheck       PASS  XCHECK PASS
+   vt_share           PASS  SLVT share 11.32%, limit 32.00%: PASS
+   floorplan_placed   PASS  21 passed, 0 failed
+   floorplan_routed   PASS  22 passed, 0 failed
+   clock_tree         PASS  clock tree: PASS (10909 registers, 6 SRAMs)
+   lef_view           PASS  LEF PASS: hawthorn_nse 210.384 x 151.2 um, 877 pins (875 signal), obstructions M1 to M7 100.0%
+   liberty_slow       PASS  28 sampled ports, 108 arcs, worst +0.31 ps on scan_in[0] setup fall (limit 1.00 ps)
+   liberty_typical    PASS  28 sampled ports, 108 arcs, worst +0.24 ps on scan_in[0] setup fall (limit 1.00 ps)
+   liberty_fast       PASS  28 sampled ports, 108 arcs, worst +0.43 ps on s_axis_tready late fall (limit 2.01 ps)
+   footprint          PASS  FOOTPRINT PASS: 0 faults against tests/cases/footprint/release_1.0.tsv
+   ir_placed          PASS  IR PLACED PASS: limit 2.8% on each rail
+
+The footprint check found all 875 signal pins on their 1.0 edge, layer and position and all 126 M9 supply
+shapes of the 1.0 LEF on their centres with their width, and lists the M8 supply shapes of the LEF as changed
+(21 VDD and 20 VSS, against 11 and 10).
+The clock tree check gives a mean insertion of 199.7, 144.8 and 115.2 ps and a skew of 23.7, 20.2 and 20.1 ps at
+SS, TT and FF.
+The Liberty models were written with the 833 ps constraints, and their arcs do not depend on the period.
+
+The final DEF's SHA-256 is 91b8a6a9...beefd and the GDS digest without time stamps e3171a2e...2d97
+(``make checksums``).
+The run took 71 minutes at 8 threads.
+
+Not run or not checked
+----------------------
+
+- Sign-off's ``ir`` cannot run on a placed layout, because its power needs the routed nets, so the 2.8% at
+  placement rests on the project's estimate, which reads above sign-off on the 1.1 layout
+  (runs/power_grid_833.rst).
+- ``make paths`` was not run. The worst paths above come from the sign-off reports and from
+  ``scripts/report_paths.tcl`` with ``ENDPOINTS=1`` and ``ENDPOINT_SLACK=40`` on the final layout of this run.
+- The SRAMs have a typical timing view only, so every path through them and the power and drop are estimates.
