@@ -14,7 +14,7 @@ Both grades have the same GDS, LEF, netlist, SPEF and timing models, and the sam
 Only the constraints differ, and ``make handoff`` writes both modes' SDC at each period (``hawthorn_nse.func_943.sdc``, ``func_833``, ``shift_943``, ``shift_833``).
 The function is that of release 1.1, with the dropped masks in the status beat (interface document, section Output packets).
 
-For the parent, the change from release 1.1 is in the supply grid: M8 straps every 5 um in place of 10, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds at rail ends inside the block.
+For the parent, the change from release 1.1 is in the supply grid: the M8 straps of each net are 10 um apart in place of 20, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds stand at rail ends inside the block.
 The M9 straps and the bump feed points are those of release 1.0, so a parent's bump plan serves every release.
 
 Views
@@ -55,9 +55,10 @@ The views are checked against the layout as follows.
 
 - ``scripts/check_lef.py`` holds the LEF to the routed DEF: size, origin, every pin's name, direction, layer, shape and edge, and obstruction cover of M1 to M7.
 - ``scripts/check_liberty.py`` holds each corner's model to the layout timed with that corner's cells and parasitics, at 28 sampled ports (every scalar port but ``clk`` and the lowest, middle and highest bit of each bus). It compares input setup and hold and output clock-to-output, rising and falling, within 1 ps or 1% of the arc.
+- ``scripts/footprint.py check`` holds the signal pins of the final DEF and the M9 supply shapes of the LEF to those of release 1.0 (``tests/cases/footprint/release_1.0.tsv``), and lists the supply shapes of other layers that differ.
 - Sign-off's ``drc`` and ``lvs`` read the GDS, and its ``gatesim`` runs every bench run on the netlist of the final layout.
 
-Both scripts run in ``make signoff``, and each was seen to fail on the bad inputs in ``tests/cases/`` (``runs/release_84324c8.rst``).
+The LEF and Liberty scripts run in ``make signoff``, and each was seen to fail on the bad inputs in ``tests/cases/`` (``runs/release_84324c8.rst``). The footprint check runs there too, and was seen to fail on a reference with one pin moved and on one with one M9 strap moved (``runs/power_grid_833.rst``).
 
 Pins
 ----
@@ -195,6 +196,7 @@ Not checked
 -----------
 
 - Antennas: the PDK's technology LEF has no antenna rules, so none were checked or repaired.
+- Sign-off's drop check reads the finished layout only, so the drop at placement (1.39% on VDD, 1.51% on VSS at 833 ps) is the project's own estimate with sign-off's power table.
 - The SDC and SPEF views are written with the models but not compared with anything.
 - The timing models were compared at 28 ports and at one slew and one load, not at every port and table point.
 - Electromigration, dynamic drop and crosstalk were not analysed.
