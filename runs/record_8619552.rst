@@ -174,3 +174,16 @@ Not run or not checked
 - ``make paths`` was not run. The worst paths above come from the sign-off reports and from
   ``scripts/report_paths.tcl`` with ``ENDPOINTS=1`` and ``ENDPOINT_SLACK=40`` on the final layout of this run.
 - The SRAMs have a typical timing view only, so every path through them and the power and drop are estimates.
+
+Weaknesses
+----------
+
+- Hold at FF is +4.8 ps in both grades, 4.0 ps below release 1.1, on an ingest input into its first register.
+  Hold repair does not add delay behind the port buffer there, and no ECO was run for it.
+- No structural RTL change was kept for the grade, because none was proved equal to the 1.1 RTL
+  (runs/rtl_trials_833.rst). The grade's setup margin at SS is +30.2 ps.
+- The layout's 50,475 placed cells are 651 more than release 1.1's, from synthesis at 833 ps.
+- The ECO stage's repair branch (``flow/eco.tcl`` with sign-off parasitics) has still not run on a failing
+  layout, since this layout met timing without it.
+- The weaknesses of release 1.0 apply unchanged: the typical-only SRAM view, no antenna rules in the kit, the
+  Liberty check at 28 ports, and the SDC and SPEF views compared with nothing.
