@@ -38,7 +38,7 @@ include tools/tools.mk
 
 .PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) eco final gds views handoff picture
 .PHONY: bench scan-sim xcheck vt-share floorplan-check sites-check clock-check
-.PHONY: signoff signoff-release signoff-run clean FORCE
+.PHONY: signoff signoff-run checksums clean FORCE
 .PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 # STAMPS
@@ -382,7 +382,6 @@ signoff-run: $(SYNTH_NETLIST) $(LAYOUT_FINAL_DIR)/$(TOP).def $(GDS)
 
 # CHECKSUMS
 # The final DEF, and the GDS without the time stamps that each stream carries.
-.PHONY: checksums
 
 checksums:
 	sha256sum $(FINAL_DIR)/$(TOP).def
