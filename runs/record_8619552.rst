@@ -14,6 +14,14 @@ columns of that grid (runs/power_grid_833.rst).
 The second, on commit aa707bd, could not start the 943 ps sign-off, because processes of the first start that
 were still ending had written into its output folder, which sign-off refuses.
 
+Release runs
+------------
+
+On the same build, ``signoff run signoff/hawthorn_nse.toml --release`` and
+``signoff run signoff/hawthorn_nse_1200.toml --release`` (each with its own ``--out``, side by side at 4 cores
+each, about 52 minutes) gave SIGNOFF PASS with 30 checks passed, the record check 17 of 17 against this run's
+rows of runs/signoff.csv, and nothing pending (runs ``release_8619552`` and ``release_8619552_1200``).
+
 Results
 -------
 

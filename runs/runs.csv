@@ -35,3 +35,5 @@ grid_m8_10,working tree (x_norm RTL),signoff --only power ir,0.01545,0.000,0.013
 grid_columns,working tree (x_norm RTL),signoff --only layout and timing checks,0.02000,0.000,0.01146,0,0,,,"M8 every 10 um and 18 long M7 row-end columns: IR VDD 1.36%, VSS 1.52%; routing, lvs, slack, electrical pass; the floorplan check fails supply_layers and rail_feeds; runs/power_grid_833.rst"
 record_8619552,8619552,signoff,0.140176,0.000,0.004798,0,0,8033.2,50475,"release 2.0 under hawthorn_nse (943 ps) of make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 29 checks; 62.4 mW; IR VDD 1.32%, VSS 1.51%; own checks all pass; runs/record_8619552.rst"
 record_8619552_1200,8619552,signoff,0.030176,0.000,0.004798,0,0,8033.2,50475,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; 68.2 mW; IR VDD 1.48%, VSS 1.68%; drop estimate at placement 1.39% and 1.51%; runs/record_8619552.rst"
+release_8619552,8619552,signoff,0.140176,0.000,0.004798,0,0,8033.2,50475,"signoff run signoff/hawthorn_nse.toml --release on the build of record_8619552: SIGNOFF PASS, 30 checks, record 17 of 17, nothing pending; release 2.0 at 943 ps; runs/record_8619552.rst"
+release_8619552_1200,8619552,signoff,0.030176,0.000,0.004798,0,0,8033.2,50475,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, record 17 of 17, nothing pending; release 2.0 at 833 ps; runs/record_8619552.rst"
