@@ -195,3 +195,54 @@ Weaknesses
   layout, since this layout met timing without it.
 - The weaknesses of release 1.0 apply unchanged: the typical-only SRAM view, no antenna rules in the kit, the
   Liberty check at 28 ports, and the SDC and SPEF views compared with nothing.
+
+Sign-off excerpt
+----------------
+
+The check lines of the 833 ps release run, with the drop and slack items of its report:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 197 s
+   PASS  lvs          7 of 7 items passed, 314 s
+   PASS  crossings    3 of 3 items passed, 317 s
+   PASS  parasitics   3 of 3 items passed, 845 s
+   PASS  electrical   13 of 13 items passed, 845 s
+   PASS  slack        36 of 36 items passed, 848 s
+   PASS  corners      11 of 11 items passed, 848 s
+   PASS  coverage     4 of 4 items passed, 903 s
+   PASS  macros       7 of 7 items passed, 964 s
+   PASS  power        3 of 3 items passed, 975 s
+   PASS  routing      6 of 6 items passed, 1335 s
+   PASS  bench        15 of 15 items passed, 1490 s
+   PASS  ir           2 of 2 items passed, 1492 s
+   PASS  exceptions   3 of 3 items passed, 1617 s
+   PASS  constrained  19 of 19 items passed, 1619 s
+   PASS  clocks       10 of 10 items passed, 1619 s
+   PASS  sdc          22 of 22 items passed, 1622 s
+   PASS  rtl          7 of 7 items passed, 1958 s
+   PASS  gatesim      24 of 24 items passed, 2651 s
+   PASS  drc          3 of 3 items passed, 2977 s
+   PASS  mutants      2 of 2 items passed, 3035 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hawthorn_nse_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+   ir drop/VDD 1.4816 % (at most 3), 10.4 mV at u_passthrough.stage2_reg[11]$_DFF_P_ (209.601, 100.71)
+   ir drop/VSS 1.6753 % (at most 3), 11.7 mV at u_passthrough.stage1_reg[218]$_DFF_P_ (0.783, 117.18)
+   slack setup/func/SS 0.030176 ns (at least 0), u_solver.u_normalize.coefficient_operand[3]$_DFF_P_/QN to u_solver.u_normalize.parti
+   slack output_setup/func/SS 0.12669 ns (at least 0), u_output_stream.m_axis_tuser$_SDFFE_PP0P_/QN to m_axis_tuser
+   slack hold/func/SS 0.01688 ns (at least 0), s_axis_tdata[124] to u_ingest.input_data[124]$_DFF_P_/D
+   slack output_hold/func/SS 0.084738 ns (at least 0), u_passthrough.stage2_reg[0]$_DFF_P_/QN to sample_bus_out[0]
+   slack pulse_width/func/SS 0.31913 ns (at least 0), u_solver.u_reduction.total_im[35]$_DFF_P_/CLK
+   slack min_period/func/SS 0.676 ns (at least 0), u_feedback.u_bank0_foreign.u_ram/clk
