@@ -42,7 +42,7 @@ Release 1.1's figures are in [runs/record_de22566.rst](runs/record_de22566.rst).
 | size | about 50,000 placed cells | 50,475 placed cells, 651 more than release 1.1 | the same layout | sign-off placement |
 | DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 55,344 of stock rules; LVS passes | the same layout | sign-off drc, lvs |
 
-Each configuration passed 29 checks; frozen, antenna, levels and faults do not apply.
+Each configuration passed 29 checks in the record run, where the record check only writes, and 30 in its release run; frozen, antenna, levels and faults do not apply.
 The project's own checks all passed on the layout: the scan shift through all 16 chains of the routed netlist, the four-state reset check, the SLVT share, the floorplan checks after placement (21) and after routing (22), the clock tree check (skew 23.7, 20.2 and 20.1 ps at SS, TT and FF), the LEF and three Liberty view checks, the footprint check against release 1.0 and the drop estimate at placement.
 Power on the workload at TT is 62.4 mW at 943 ps and 68.2 mW at 833 ps, of which 35.9 and 38.2 mW are the SRAMs (their Liberty figures plus the 3 mW each that the requirements set for IR), so power and drop are estimates, as is every path through an SRAM, whose timing view is typical only.
 Hold at FF is 4.0 ps below release 1.1's, on an ingest input into its first register, and the layout has 651 more cells than release 1.1, from synthesis at 833 ps.
