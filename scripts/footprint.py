@@ -3,13 +3,11 @@ import argparse
 import re
 import sys
 
+from def_pins import ORIENTATIONS, Unreadable, read_pins_section
+
 SUPPLY_NETS = ("VDD", "VSS")
 FIXED_LAYER = "M9"          # the bump sites' feed points stand on these straps
 TOLERANCE = 0.0005          # um, half a database unit
-
-
-class Unreadable(Exception):
-    pass
 
 
 def read(path):
@@ -21,49 +19,30 @@ def read(path):
 
 
 # DEF PINS
-# Orientations as DEF defines them, applied to a pin shape before its placement point is added.
-ORIENT = {
-    "N": lambda x, y: (x, y),
-    "W": lambda x, y: (-y, x),
-    "S": lambda x, y: (-x, -y),
-    "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y),
-    "FW": lambda x, y: (y, x),
-    "FS": lambda x, y: (x, -y),
-    "FE": lambda x, y: (-y, -x),
-}
-
-
 def def_pins(path):
-    text = read(path)
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
-    if not units or not die or not section:
-        raise Unreadable(f"{path}: no UNITS, DIEAREA or PINS section")
+    text, statements = read_pins_section(path)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not units or not die:
+        raise Unreadable(f"{path}: no UNITS or rectangular DIEAREA")
     scale = float(units.group(1))
     pins = {}
-    for entry in re.split(r"\n\s*(?=- )", section.group(2)):
-        entry = entry.strip()
-        if not entry:
+    for statement, words in statements:
+        name = words[1]
+        if "POWER" in words or "GROUND" in words:
             continue
-        head = re.match(r"- (\S+) \+ NET (\S+)", entry)
-        if not head:
-            raise Unreadable(f"{path}: cannot parse the pin entry {entry[:60]!r}")
-        if "+ USE POWER" in entry or "+ USE GROUND" in entry:
-            continue
-        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
-        layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-        if not place or len(layers) != 1 or place.group(3) not in ORIENT:
-            raise Unreadable(f"{path}: pin {head.group(1)} is not one placed shape")
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if not place or len(layers) != 1 or place.group(3) not in ORIENTATIONS:
+            raise Unreadable(f"{path}: pin {name} is not one placed shape")
         origin_x, origin_y = int(place.group(1)), int(place.group(2))
         layer, *corners = layers[0]
-        turn = ORIENT[place.group(3)]
+        turn = ORIENTATIONS[place.group(3)]
         x1, y1 = turn(int(corners[0]), int(corners[1]))
         x2, y2 = turn(int(corners[2]), int(corners[3]))
         rect = tuple(value / scale for value in (origin_x + min(x1, x2), origin_y + min(y1, y2),
                                                   origin_x + max(x1, x2), origin_y + max(y1, y2)))
-        pins[head.group(1)] = (layer, rect)
+        pins[name] = (layer, rect)
     if not pins:
         raise Unreadable(f"{path}: no signal pin")
     die_rect = tuple(int(value) / scale for value in die.groups())
