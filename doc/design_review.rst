@@ -176,7 +176,7 @@ Five findings stand.
    * - 22
      - The drop at 1.2 GHz was estimated as an average. Where logic current dominates, 2.67% scales by 1.132 to about 3.02%, over the limit before any cell is added for timing.
      - moderate
-     - The grid is sized at the floorplan to at most 2.8% at placement at the 833 ps activity. The 1.1 layout read 3.01% at 833 ps, and the first 2.0 layout 3.02% on VDD and 4.08% on VSS, at cells at rail ends beside the SRAM halos. M8 straps are now every 10 um, and an M7 column stands at every rail end more than 2.5 um from a stack of its net (runs/power_grid_833.rst).
+     - The grid is sized at the floorplan to at most 2.8% at placement at the 833 ps activity. The 1.1 layout read 3.01% at 833 ps (run ``base833_signoff``), and the first 2.0 layout 3.02% on VDD and 4.08% on VSS (run ``grid_1_1``), at cells at rail ends beside the SRAM halos. M8 straps are now every 10 um, and an M7 column stands at every rail end more than 2.5 um from a stack of its net (runs/power_grid_833.rst).
      - ``make ir-placed`` (the project's drop estimate of the placed layout with sign-off's power table, at most 2.8%) and sign-off's ``ir`` of ``hawthorn_nse_1200`` on the final layout, in run ``record_8619552``
    * - 23
      - A new M9 pitch breaks the common footprint. The M9 straps are 1.6 um wide on a 4.992 um step from x = 3.520 um, and the bump feed points stand on them. At another pitch a feed point lies on neither net's strap, so bumps placed for one grade miss the other.

@@ -12,7 +12,7 @@ with the grade's configuration, and at placement by the project's own estimate (
 Cause
 -----
 
-On the first 2.0 layout sign-off read 3.02% on VDD and 4.08% on VSS, both at ``clkbuf_5_11__f_clk``
+On the first 2.0 layout (run ``grid_1_1``) sign-off read 3.02% on VDD and 4.08% on VSS, both at ``clkbuf_5_11__f_clk``
 (89.26, 147.69 um), a clock buffer in the pin channel of feedback bank 1 at the north edge.
 The channel's row pieces run from x = 88.6 to 102.9 um between the SRAM halos.
 Only one M9 strap of each net lies wholly over them (VDD at 93.38 um, VSS at 98.37 um), so the buffer at the
@@ -40,16 +40,18 @@ Changes tried
      - the stage stops: an SRAM jumper no longer fits between the bridge's stack pads
    * - M8 1.6 um at 8 or 6.4 um pitch
      - the same
-   * - M8 1.6 um at 10 um pitch
+   * - M8 1.6 um at 10 um pitch (run ``grid_m8_10``)
      - built, no DRC marker at the stage; sign-off on the finished layout: VDD 3.115% at
        ``load_slew6390`` (124.2, 143.91 um), VSS within 3%
    * - M8 at 10 um and an M7 column at every rail end more than 2.5 um from an M9 strap of its net
+       (run ``grid_columns``)
      - built, 18 columns, no DRC marker at the stage; on the finished layout sign-off's ``ir`` read 1.36% on
        VDD and 1.52% on VSS, and its ``routing``, ``lvs`` and ``slack`` passed; but the project's floorplan check
        failed twice on it (below)
    * - the same columns cut into pieces of at most 9.8 um on the M8 straps of their net, clear of the other
        net's M9
-     - built, 18 columns in 159 pieces, no DRC marker at the stage, floorplan check 21 of 21; adopted
+     - built, 18 columns in 159 pieces, no DRC marker at the stage, floorplan check 21 of 21; adopted, and
+       signed off in run ``record_8619552`` (VDD 1.48%, VSS 1.68% at 833 ps)
 
 The long columns broke two items of ``scripts/check_floorplan.tcl``.
 ``supply_layers`` found 18 supply pieces off M8 and M9 longer than 10 um (up to 146.9 um), where the
