@@ -68,12 +68,12 @@ Estimate at placement
 
 The project's estimate reads the flow's resistances (the extraction rules' values for M8 and M9) and 3 mW
 for each SRAM, at 0.7 V.
-On the 1.1 layout at 833 ps, with that run's own power table, it read VDD 3.39% and VSS 2.71%, at the same
+On the 1.1 layout at 833 ps, with the power table of run ``base833_signoff``, it read VDD 3.39% and VSS 2.71%, at the same
 place as sign-off's worst VDD point, where sign-off read 3.01% and 2.35%.
 The estimate reads 10 to 15% above sign-off, so it is the stricter of the two, and it was seen to fail its
 2.8% limit on that layout.
 
-.. list-table:: Drop estimate of the placed 2.0 layouts, power table of the first 2.0 layout
+.. list-table:: Drop estimate of the placed 2.0 layouts, power table of run ``grid_1_1``
    :header-rows: 1
 
    * - grid
