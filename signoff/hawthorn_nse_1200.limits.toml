@@ -84,6 +84,12 @@ max = 384
 figure = "bench_channel_cycles"
 max = 106044
 
+# POWER ON THE WORKLOAD
+# Typical corner, at this level's period, the 3 mW per SRAM included.
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
 # OUTLINE
 # Frozen with the two-lane RTL at 48% starting utilization: die 210.384 x 151.200 um.
 [[goal]]
