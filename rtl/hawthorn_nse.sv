@@ -119,6 +119,7 @@ module hawthorn_nse #(
   nse_feedback_buffer u_feedback (
     .clk                 (clk),
     .rst                 (feedback_reset),
+    .scan_en             (scan_en),
     .bank_free           (bank_free),
     .write_enable        (write_enable),
     .write_bank          (write_bank),
@@ -197,6 +198,7 @@ module hawthorn_nse #(
   nse_output_buffer u_output_buffer (
     .clk           (clk),
     .rst           (output_buffer_reset),
+    .scan_en       (scan_en),
     .result_ready  (result_ready),
     .result_write  (result_write),
     .result_word   (result_word),

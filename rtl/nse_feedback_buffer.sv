@@ -2,6 +2,7 @@
 module nse_feedback_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // ingest side
   output logic [1:0]   bank_free,
@@ -113,14 +114,36 @@ module nse_feedback_buffer (
   end
 
   // TONE INFORMATION
-  logic [21:0] tone_info [64];     // {length error, end, own mask, foreign mask, number}
+  // An entry has no hold multiplexer, because its clock gate opens only on
+  // the commit that writes it.
+  logic [21:0] stored_info [64];   // {length error, end, own mask, foreign mask, number}
+
+  for (genvar index = 0; index < 64; index++) begin : tone_info
+    logic        enable;
+    logic        entry_clk;
+    logic [21:0] bits;
+
+    assign enable = commit_reg && {commit_bank, commit_slot_reg} == 6'(index);
+
+    nse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bits <= commit_info;
+    end
+
+    assign stored_info[index] = bits;
+  end
+
+  // BANK CONFIGURATION
   logic [39:0] bank_threshold [2];
   logic [63:0] bank_amplitude [2];
 
   always_ff @(posedge clk) begin
-    if (commit_reg) begin
-      tone_info[{commit_bank, commit_slot_reg}] <= commit_info;
-    end
     if (bank_start) begin
       bank_threshold[write_bank] <= threshold;
       bank_amplitude[write_bank] <= amplitude;
@@ -138,7 +161,7 @@ module nse_feedback_buffer (
   end
 
   assign {tone_length_error, tone_end, tone_own_mask, tone_foreign_mask, tone_number}
-         = tone_info[{read_bank, read_slot}];
+         = stored_info[{read_bank, read_slot}];
   assign tone_threshold = bank_threshold[read_bank];
   assign tone_amplitude = bank_amplitude[read_bank];
 
@@ -178,6 +201,7 @@ module nse_feedback_buffer (
   // SRAMS
   nse_sram u_bank0_foreign (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[0]),
     .write      (sram_write[0]),
     .address    (sram_address[0]),
@@ -187,6 +211,7 @@ module nse_feedback_buffer (
 
   nse_sram u_bank0_own (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[1]),
     .write      (sram_write[1]),
     .address    (sram_address[1]),
@@ -196,6 +221,7 @@ module nse_feedback_buffer (
 
   nse_sram u_bank1_foreign (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[2]),
     .write      (sram_write[2]),
     .address    (sram_address[2]),
@@ -205,6 +231,7 @@ module nse_feedback_buffer (
 
   nse_sram u_bank1_own (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[3]),
     .write      (sram_write[3]),
     .address    (sram_address[3]),

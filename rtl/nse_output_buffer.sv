@@ -2,6 +2,7 @@
 module nse_output_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // solver side
   output logic         result_ready,
@@ -66,17 +67,34 @@ module nse_output_buffer (
   end
 
   // STATUS ARRAY
-  // Bit 27 of the status is reserved and sent as zero, so it is not stored
-  logic [42:0] status_array [64];
+  // Bit 27 of the status is reserved and sent as zero, so it is not stored.
+  // An entry has no hold multiplexer, because its clock gate opens only on
+  // the commit that writes it.
+  logic [42:0] stored_status [64];
   logic [42:0] send_status;
 
-  always_ff @(posedge clk) begin
-    if (result_commit) begin
-      status_array[write_tone] <= {result_status[43:28], result_status[26:0]};
+  for (genvar index = 0; index < 64; index++) begin : status_array
+    logic        enable;
+    logic        entry_clk;
+    logic [42:0] bits;
+
+    assign enable = result_commit && write_tone == 6'(index);
+
+    nse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bits <= {result_status[43:28], result_status[26:0]};
     end
+
+    assign stored_status[index] = bits;
   end
 
-  assign send_status = status_array[send_tone];
+  assign send_status = stored_status[send_tone];
 
   // DROPPED MASKS
   // A vector is dropped where it was present as received and not kept
@@ -121,6 +139,7 @@ module nse_output_buffer (
   // SRAMS
   nse_sram u_sram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[0]),
     .write      (sram_write[0]),
     .address    (sram_address[0]),
@@ -130,6 +149,7 @@ module nse_output_buffer (
 
   nse_sram u_sram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable[1]),
     .write      (sram_write[1]),
     .address    (sram_address[1]),
