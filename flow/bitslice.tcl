@@ -198,6 +198,46 @@ foreach {pattern port edge} [list $stage1_registers sample_bus_in west $stage2_r
   }
 }
 
+# SRAM CLOCK GATES
+# Each SRAM's gate stands in the first free site of the pin channel beside the
+# macro's clock pin, so the gated net is a few microns long. The wrapper's gate
+# is too weak for the macro's pin and is sized up here, so the SRAM is clocked
+# near the registers' mean.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set net [[$inst findITerm clk] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match $clock_gate_cells [[[$driver getInst] getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  if {![$gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]]} {
+    error "cannot make [$gate getName] a $sram_gate_cell"
+  }
+  lassign [[$inst findITerm clk] getAvgXY] - pin_x pin_y
+  set box [$inst getBBox]
+  set width [[$gate getMaster] getWidth]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - [dbu $macro_halo] - $endcap_width - $width}]
+  } else {
+    set x [expr {[$box xMax] + [dbu $macro_halo] + $endcap_width}]
+  }
+  set x [expr {($x - [$core xMin]) / $site_width * $site_width + [$core xMin]}]
+  set y [expr {(($pin_y - [$core yMin]) / $row_height) * $row_height + [$core yMin]}]
+  lassign [claim_site $y $x $width] left orient
+  $gate setOrient $orient
+  $gate setLocation $left $y
+  $gate setPlacementStatus LOCKED
+  $gate setDoNotTouch 1
+  puts [format "%s at %.3f %.3f um, %.1f um from %s/clk" [$gate getName] [um $left] [um $y] \
+    [um [expr {abs($left + $width / 2 - $pin_x) + abs($y - $pin_y)}]] [$inst getName]]
+  incr gate_count
+}
+if {$gate_count != 6} {
+  error "placed $gate_count SRAM clock gates, expected 6"
+}
+
 # SITES
 set stream [open [stage_dir bitslice]/sites.tsv w]
 puts $stream "instance\tx_um\ty_um"

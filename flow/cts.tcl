@@ -19,21 +19,28 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
-# The builder would put the six SRAMs on a tree of their own, clocked well ahead of the registers that feed them.
-# Their clock pins come off the net here and are hung on the register tree once it stands.
-set sram_clock_pins {}
+# SRAM CLOCK GATES
+# The builder would put the six SRAMs on a tree of their own, clocked well ahead of the registers that feed
+# them, even behind their gates. Each gate's clock pin comes off the net here and is hung on the register
+# tree once it stands. The gates stay where the scripted placement put them.
+set sram_gate_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] eq "NULL"} {
-        error "[$inst getName] has no clock net"
+    set net [[$inst findITerm clk] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match $clock_gate_cells [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]/clk is not driven by a clock gate"
     }
-    lappend sram_clock_pins $pin
+    set pin [[$driver getInst] findITerm CLK]
+    if {[$pin getNet] eq "NULL"} {
+        error "[[$driver getInst] getName] has no clock net"
+    }
+    lappend sram_gate_pins $pin
+    [$pin getInst] setDoNotTouch 0
     $pin disconnect
 }
-if {[llength $sram_clock_pins] != 6} {
-    error "found [llength $sram_clock_pins] SRAM clock pins, expected 6"
+if {[llength $sram_gate_pins] != 6} {
+    error "found [llength $sram_gate_pins] SRAM clock gates, expected 6"
 }
 
 # TREE
@@ -43,11 +50,10 @@ clock_tree_synthesis -sink_clustering_size 24 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
 report_cts -out_file $reports/cts.rpt
 
-# SRAMS ON REGISTER LEAVES
-# A leaf is a net of the ungated tree that drives register clock pins. Each SRAM gets a leaf buffer of its own,
-# beside the leaf buffer nearest its clock pin and driven from the same net, so the SRAM is clocked with the
-# registers of its channel. Hung on the leaf itself, the pin's 25 fF slowed that leaf's edge to over 200 ps, and
-# a leaf-sized BUFx4f took 20 ps longer than its siblings on that load, so the SRAM buffer is a BUFx12f.
+# SRAM GATES ON REGISTER LEAVES
+# A leaf is a net of the ungated tree that drives register clock pins. Each SRAM gate is driven from the net
+# that feeds the leaf buffer nearest to it, so the gate stands in parallel with that buffer and the SRAM is
+# clocked with the registers of its channel.
 proc is_tree_cell {inst} {
     regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]
 }
@@ -82,33 +88,21 @@ if {![llength $leaf_drivers]} {
 }
 puts "register tree: [llength $leaf_drivers] ungated leaves"
 
-set sram_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach pin $sram_clock_pins {
-    set sram [$pin getInst]
-    lassign [$pin getAvgXY] valid pin_x pin_y
+foreach pin $sram_gate_pins {
+    set gate [$pin getInst]
+    lassign [$gate getLocation] gate_x gate_y
     set best ""
     foreach driver $leaf_drivers {
         lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $driver
             set best_distance $distance
         }
     }
-    set index [lsearch $sram_clock_pins $pin]
-    set buffer [odb::dbInst_create $block $sram_clock_buffer sram_clock_buffer_$index]
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-
-    # into the pin channel, beside the pin
-    set box [$sram getBBox]
-    set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-    $buffer setLocation [expr {$pin_x + $side * [dbu 3]}] [expr {$pin_y - [dbu 1]}]
-    $buffer setPlacementStatus PLACED
-    puts [format "%s/clk beside %s, %.1f um from the pin" [$sram getName] [$best getName] [um $best_distance]]
+    $pin connect [[$best findITerm A] getNet]
+    $gate setDoNotTouch 1
+    puts [format "%s/CLK beside %s, %.1f um away" [$gate getName] [$best getName] [um $best_distance]]
 }
 detailed_placement
 connect_supplies

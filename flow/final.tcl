@@ -28,18 +28,8 @@ report_design_area > $reports/area.rpt
 # power here has default activity, so the figure is a look ahead of sign-off and gates nothing.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set stream [open $build_dir/pdn/power_sources.toml]
-set sources [read $stream]
-close $stream
 foreach {net voltage} {VDD 0.63 VSS 0.0} {
-    if {![regexp "sources\\.$net = \\\[(\[^=\]*)\\\]\n" $sources -> points]} {
-        error "no sources for $net in $build_dir/pdn/power_sources.toml"
-    }
-    set stream [open $reports/$net.vsrc w]
-    foreach {point x y} [regexp -all -inline {\[\s*"M9",\s*([-0-9.]+),\s*([-0-9.]+)\s*\]} $points] {
-        puts $stream "$x,$y,1.0,$voltage"
-    }
-    close $stream
+    write_bump_sources $net $voltage $reports/$net.vsrc
     set_pdnsim_net_voltage -net $net -voltage $voltage -corner slow
     analyze_power_grid -net $net -corner slow -vsrc $reports/$net.vsrc
 }

@@ -170,3 +170,19 @@ proc check_supplies {report_dir {placed 0}} {
     }
   }
 }
+
+# Voltage source file of one rail for the drop analysis, from the bump points that the power grid stage
+# wrote for sign-off.
+proc write_bump_sources {net voltage path} {
+  set stream [open $::build_dir/pdn/power_sources.toml]
+  set sources [read $stream]
+  close $stream
+  if {![regexp "sources\\.$net = \\\[(\[^=\]*)\\\]\n" $sources -> points]} {
+    error "no sources for $net in $::build_dir/pdn/power_sources.toml"
+  }
+  set stream [open $path w]
+  foreach {point x y} [regexp -all -inline {\[\s*"M9",\s*([-0-9.]+),\s*([-0-9.]+)\s*\]} $points] {
+    puts $stream "$x,$y,1.0,$voltage"
+  }
+  close $stream
+}

@@ -38,6 +38,8 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set dont_use_cells {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 set port_buffer_cell BUFx4f_ASAP7_75t_R      ;# the budgets' driver is a BUFx4
+set clock_gate_cells ICG*
+set sram_gate_cell ICGx5_ASAP7_75t_L          ;# 25 fF SRAM clock pin at about 50 ps slew at the slow corner
 
 # FLOORPLAN
 set site_name asap7sc7p5t

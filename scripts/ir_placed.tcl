@@ -63,19 +63,9 @@ puts [format "power: %.2f mW on %d matched cells and the SRAMs, %.2f mW of the t
 # DROP
 # Each rail is fed at the bump points that the power grid stage wrote for sign-off.
 set reports [stage_dir ir_$stage]
-set stream [open $build_dir/pdn/power_sources.toml]
-set sources [read $stream]
-close $stream
 set failed {}
 foreach {net voltage} [list VDD $supply_volts VSS 0.0] {
-  if {![regexp "sources\\.$net = \\\[(\[^=\]*)\\\]\n" $sources -> points]} {
-    error "no sources for $net in $build_dir/pdn/power_sources.toml"
-  }
-  set stream [open $reports/$net.vsrc w]
-  foreach {point x y} [regexp -all -inline {\[\s*"M9",\s*([-0-9.]+),\s*([-0-9.]+)\s*\]} $points] {
-    puts $stream "$x,$y,1.0,$voltage"
-  }
-  close $stream
+  write_bump_sources $net $voltage $reports/$net.vsrc
   foreach other {VDD VSS} other_voltage [list $supply_volts 0.0] {
     set_pdnsim_net_voltage -net $other -voltage $other_voltage
   }
