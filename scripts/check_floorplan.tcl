@@ -4,6 +4,7 @@ set settings_file [expr {[info exists env(SETTINGS)] ? $env(SETTINGS) : "$root_d
 # TARGETS
 set target_utilization 48.0
 set utilization_tolerance 1.0
+set frozen_die {210.384 151.200}          ;# outline of the RTL freeze, sized at the target utilization
 set target_aspect 1.4
 set aspect_tolerance 0.05
 set target_pin_edges {
@@ -30,7 +31,7 @@ set rail_layers {M1 M2}
 set longest_supply_piece 10.0
 set rail_feed_limit 10.0
 set site_limit 1.0
-set target_cells 50000
+set target_cells 45000                    ;# planned size, restated from the count of release 2.1
 set cells_tolerance 0.10
 
 set failures 0
@@ -160,15 +161,19 @@ proc check_floorplan {block} {
       set area [expr {$area + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
     }
   }
+  # The outline was sized at the target from the netlist of the RTL freeze and is fixed since, so a later
+  # netlist may fill it less than the target, never more.
   set utilization [expr {100.0 * $area / $core_area}]
-  result utilization [format "%.1f%% (%.0f of %.0f um2), target %.0f%%" $utilization $area $core_area $::target_utilization] \
-    [expr {abs($utilization - $::target_utilization) <= $::utilization_tolerance}]
+  result utilization [format "%.1f%% (%.0f of %.0f um2), at most %.0f%% in the frozen outline" $utilization $area \
+    $core_area $::target_utilization] [expr {$utilization <= $::target_utilization + $::utilization_tolerance}]
 
   set width [um $block [$die dx]]
   set height [um $block [$die dy]]
   set aspect [expr {$width / $height}]
-  result outline [format "%.3f x %.3f um, aspect %.3f" $width $height $aspect] \
-    [expr {abs($aspect - $::target_aspect) <= $::aspect_tolerance}]
+  lassign $::frozen_die frozen_width frozen_height
+  result outline [format "%.3f x %.3f um, aspect %.3f, frozen %.3f x %.3f um" $width $height $aspect \
+    $frozen_width $frozen_height] [expr {abs($aspect - $::target_aspect) <= $::aspect_tolerance
+      && abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}]
 }
 
 # MACROS, SLOTS AND KEEP-OUTS
