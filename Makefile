@@ -44,11 +44,12 @@ include tools/tools.mk
 # STAMPS
 # A stamp holds the hash of a stage's inputs and options, and is rewritten only when that hash changes,
 # so a stage reruns when the content of its inputs changes and not when their dates do.
+# The new hash has a name of its own for each make, so that two makes in one build folder do not collide.
 # stamp(files, options)
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # SYNTHESIS
@@ -359,7 +360,7 @@ SIGNOFF_NAME ?= $(TOP)
 SIGNOFF_LOG := build/signoff/$(SIGNOFF_NAME).log
 SIGNOFF_RESULT := build/signoff/$(SIGNOFF_NAME).result
 
-signoff: gds views handoff picture
+signoff: gds views handoff picture paths
 	status=0; \
 	for name in $(SIGNOFF_NAMES); do \
 	  $(MAKE) --no-print-directory signoff-run SIGNOFF_NAME=$$name || status=1; \

@@ -12,7 +12,7 @@ mkdir -p "$log_dir"
 # Each row: the check's key in signoff/pending, its make target and options, and the pattern of its result line.
 checks=(
   "scan_shift|scan-sim SCAN_STAGE=final|^SCAN SHIFT"
-  "reset_xcheck|xcheck|^XCHECK"
+  "reset_xcheck|xcheck XCHECK_NETLIST=build/hawthorn_nse/final/hawthorn_nse.v|^XCHECK"
   "vt_share|vt-share|^SLVT share"
   "floorplan_placed|floorplan-check|^[0-9]+ passed, [0-9]+ failed$"
   "floorplan_routed|sites-check|^[0-9]+ passed, [0-9]+ failed$"
