@@ -36,7 +36,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth equiv equiv-placed place $(LAYOUT_STAGES) eco final gds views handoff picture
+.PHONY: synth equiv equiv-placed equiv-final place $(LAYOUT_STAGES) eco final gds views handoff picture
 .PHONY: bench scan-sim xcheck vt-share floorplan-check sites-check clock-check
 .PHONY: signoff signoff-run checksums clean FORCE
 .PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
@@ -61,6 +61,11 @@ $(SYNTH_DIR)/inputs.sha256: design.json $(RTL_FILES) tools/synth.tcl $(SDC) /opt
 equiv: $(SYNTH_DIR)/equiv/equivalent
 
 equiv-placed: $(PLACED_EQUIV_DIR)/equivalent
+
+# The same proof on the routed netlist of the final stage.
+equiv-final:
+	$(MAKE) --no-print-directory equiv-placed PLACED_STAGE=final PLACED_EQUIV_DIR=$(BUILD_DIR)/equiv_final
+	@echo "EQUIVALENCE PASS: final netlist and RTL"
 
 # LAYOUT
 # Each stage reads the database of the one before it (the floorplan reads the netlist) and writes its own.
