@@ -287,7 +287,7 @@ clock-check: $(LAYOUT_FINAL_DIR)/$(TOP).def $(LAYOUT_FINAL_DIR)/$(TOP).spef $(SD
 # flow's own extraction, for the run records.
 PATHS_DIR := $(LAYOUT_DIR)/paths
 
-.PHONY: paths
+.PHONY: paths gates
 
 paths: $(LAYOUT_FINAL_DIR)/$(TOP).def $(LAYOUT_FINAL_DIR)/$(TOP).spef
 	@mkdir -p $(PATHS_DIR)
@@ -298,6 +298,14 @@ paths: $(LAYOUT_FINAL_DIR)/$(TOP).def $(LAYOUT_FINAL_DIR)/$(TOP).spef
 	  python3 scripts/summarize_paths.py $(PATHS_DIR)/$${mode}_$${corner}_$$check.rpt \
 	    | tee $(PATHS_DIR)/$${mode}_$${corner}_$$check.txt; \
 	done
+
+# CLOCK GATES
+# Each group of clock gates with its worst enable setup slack and the arrivals at the gates and at their sinks,
+# against the free-running tree, on the final layout at CORNER (slow by default).
+gates: $(LAYOUT_FINAL_DIR)/$(TOP).def $(LAYOUT_FINAL_DIR)/$(TOP).spef
+	@mkdir -p $(PATHS_DIR)
+	BUILD_DIR=$(LAYOUT_DIR) openroad -exit -no_init -threads $(THREADS) scripts/report_gates.tcl 2>&1 \
+	  | tee $(PATHS_DIR)/gates.log | grep -A 20 '^corner'
 
 # HAND-OFF VIEW CHECKS
 # The LEF and each corner's Liberty model against the routed layout. Sign-off judges the GDS (drc, lvs) and runs
