@@ -183,3 +183,30 @@ Five findings stand.
      - moderate
      - M9 keeps the 1.0 centres, pitch and width, with the first centre fixed in the settings. A wider M9 was tried and left some rail pieces 10.8 um from a stack. The added conductance comes from M8 and the M7 columns.
      - ``make footprint-check`` (signal pins and M9 supply shapes against the 1.0 table, seen to fail on a moved pin), sign-off's ``rebuilt`` check of ``signoff/power_sources.toml`` and its ``ir`` with the unchanged feed points, in run ``record_8619552``
+
+Power recovery
+--------------
+
+The plan for release 2.1 (clock gates on the SRAMs and on the entries of the per-tone information arrays) was read by one reviewer with no part in it, who hunted failures in normal operation, at reset and mode changes, and against the budgets.
+The reviewer worked the SRAM gate edge by edge (writes, reads, back-to-back accesses, the first access after idle, the output SRAM's delayed read, a reset in mid-traffic and shift), found it equal to release 2.0, and recomputed the savings from the kit's Liberty (about 19.0 mW at 833 ps and 16.7 mW at 943 ps from the SRAMs, at least 5 mW from the arrays).
+Two findings stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 24
+     - A gated register loses its synchronous reset. The scan flops have no reset pin, so a reset acts through D and needs a clock edge. A 40-bit threshold register gated by its load enable would keep the last configuration's value through a reset in mid-traffic with no configuration beat after it, and the first tone after the reset would drop vectors that release 2.0 keeps. In the four-state run such a register stays unknown after reset.
+     - serious
+     - A gated group with a reset value is enabled by its load or by its local reset, or is not gated. The groups gated in release 2.1 (the SRAM macros, the tone information entries and the status entries) have no reset value, and every register with a reset stays on the free-running tree (specification, Clock gates).
+     - the bench's reset runs in mid-traffic with an access in the first cycle after each reset (``test=reset``, sign-off's ``bench`` and ``gatesim``), the four-state reset check on the final netlist (``make xcheck``) and the scan shift simulation of the final netlist, in run ``record_30362ad``
+   * - 25
+     - The cell count and the SLVT share move. Removing the hold multiplexers of the 4,160 information-array flops takes out about 4,000 cells and the gates add about 150, so the block lands near 46,500 placed cells against the plan's 50,000, and the SLVT cells, unchanged in number, rise in share.
+     - moderate
+     - The planned size is restated from the 2.1 count as about 45,000 placed cells, and the floorplan check holds the count within 10% of it. The SLVT share is checked at the 2.1 count (specification, Size).
+     - the synthesis and placed counts in runs/runs.csv, the floorplan check's ``placed_cells`` and ``make vt-share``, in run ``record_30362ad``

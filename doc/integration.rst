@@ -4,17 +4,21 @@ Hawthorn-NSE integration notes
 Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, of 210.384 x 151.200 um, placed three times in the SoC, once per radio.
 Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock, the supply grid and the reset sequence given here.
 Ports, packet formats and the reset sequence are defined in the interface document.
-Figures below come from the sign-off runs of ``record_8619552`` and the project's own checks on the same layout (``runs/record_8619552.rst``).
+Figures below come from the sign-off runs of ``record_30362ad`` (release 2.1) and the project's own checks on the same layout (``runs/record_30362ad.rst``).
 
 Speed grades
 ------------
 
-Release 2.0 is one layout, signed off at 943 ps (1.06 GHz, configuration ``signoff/hawthorn_nse.toml``) and at 833 ps (1.2 GHz, ``signoff/hawthorn_nse_1200.toml``), so parts can be sorted into two grades from one design.
+Release 2.1, like release 2.0, is one layout, signed off at 943 ps (1.06 GHz, configuration ``signoff/hawthorn_nse.toml``) and at 833 ps (1.2 GHz, ``signoff/hawthorn_nse_1200.toml``), so parts can be sorted into two grades from one design.
 Both grades have the same GDS, LEF, netlist, SPEF and timing models, and the same footprint and pins as releases 1.0 and 1.1.
 Only the constraints differ, and ``make handoff`` writes both modes' SDC at each period (``hawthorn_nse.func_943.sdc``, ``func_833``, ``shift_943``, ``shift_833``).
 The function is that of release 1.1, with the dropped masks in the status beat (interface document, section Output packets).
 
-For the parent, the change from release 1.1 is in the supply grid: the M8 straps of each net are 10 um apart in place of 20, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds stand at rail ends inside the block.
+Release 2.1 gates the clocks of the six SRAMs and of the per-tone information arrays, which lowers the power on the workload by 37% at 943 ps and 38% at 833 ps (section Power).
+Its footprint, pins and supply grid are those of release 2.0, and the footprint check compares its LEF with the 1.0 table (pins and M9 supply shapes) as for release 2.0.
+Its function, cycles and port budgets are unchanged. The clock insertion delay is about 27 ps longer at SS (section Clock), which the new timing models carry, so a parent built for release 2.0 takes release 2.1 with its new views.
+
+For the parent, the change of release 2.0 from release 1.1 is in the supply grid: the M8 straps of each net are 10 um apart in place of 20, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds stand at rail ends inside the block.
 The M9 straps and the bump feed points are those of release 1.0, so a parent's bump plan serves every release.
 
 Views
@@ -76,9 +80,10 @@ Clock
 -----
 
 The block has one clock pin, ``clk``, driven at 943 ps or 833 ps in functional mode (``core_clk``), by grade, and at 4 ns during scan shift (``scan_clk``).
-The block's tree starts at the pin and reaches every register and the six SRAM clock pins.
+The block's tree starts at the pin and reaches every register and the six SRAM clock pins, 7,088 of them through the 152 clock gates.
+``scan_en`` opens every gate.
 
-.. list-table:: Clock arrival at the registers (run ``record_8619552``, ``scripts/check_clock_tree.py``, the same in both grades)
+.. list-table:: Clock arrival at the registers (run ``record_30362ad``, ``scripts/check_clock_tree.py``, the same in both grades)
    :header-rows: 1
 
    * - corner
@@ -87,20 +92,20 @@ The block's tree starts at the pin and reaches every register and the six SRAM c
      - skew (ps)
      - SRAMs after the mean register (ps)
    * - SS
-     - 199.7
-     - 214.2
-     - 23.7
-     - up to +12.8
+     - 226.3
+     - 239.1
+     - 24.8
+     - up to +31.6
    * - TT
-     - 144.8
-     - 157.4
-     - 20.2
-     - up to +13.1
+     - 169.0
+     - 179.6
+     - 20.3
+     - up to +25.5
    * - FF
-     - 115.2
-     - 128.2
-     - 20.1
-     - up to +13.4
+     - 137.2
+     - 146.4
+     - 18.7
+     - up to +21.6
 
 Port budgets
 ------------
@@ -147,8 +152,11 @@ The sample bus has no reset and keeps running.
 Power
 -----
 
-Power on the sustained workload of the testbench, at TT (run ``record_8619552``), is 62.4 mW at 943 ps and 68.2 mW at 833 ps, of which 35.9 and 38.2 mW are the SRAMs, their Liberty figures plus 3 mW each, which the requirements set for IR analysis.
-The logic's share grows with the clock rate, and leakage (0.85 mW) does not.
+Power on the sustained workload of the testbench, at TT (run ``record_30362ad``), is 39.5 mW at 943 ps and 42.3 mW at 833 ps, against 62.4 and 68.2 mW in release 2.0 (run ``record_8619552``).
+Of it, 19.1 and 19.2 mW are the SRAMs: their Liberty figures (1.15 and 1.20 mW for all six, now that each macro is clocked only in the cycles that access it) plus the 3 mW each that the requirements set for IR analysis, which does not depend on the clock.
+The clock tree draws 3.6 and 4.1 mW, and leakage 0.86 mW at both rates.
+The logic's share grows with the clock rate, and leakage does not.
+The power per unit and the gates are in the specification (section Clock gates and power).
 The SRAMs' figures rest on their typical view and that basis, so the power and drop figures are estimates.
 
 The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (vertical), 1.6 um wide.
@@ -167,7 +175,7 @@ The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (verti
 
 Static drop was analysed with the supply held ideal at the bump sites that the parent is expected to provide.
 Each net has a site every 50 um in both directions, and each site is given as points 4 um apart on the M9 straps under a 16 um pad, 80 points a net in all (``signoff/power_sources.toml``, written by the power grid stage).
-The drop is 1.32% on VDD and 1.51% on VSS at 943 ps, and 1.48% and 1.68% at 833 ps, against the 3% limit (2.67% and 2.10% in release 1.1 at 943 ps).
+The drop is 1.03% on VDD and 1.53% on VSS at 943 ps, and 1.16% and 1.71% at 833 ps, against the 3% limit (1.32% and 1.51%, and 1.48% and 1.68%, in release 2.0).
 
 That limit is the block's own share.
 The parent's grid and bumps drop further before they reach the M9 straps, and the two add.
@@ -196,7 +204,7 @@ Not checked
 -----------
 
 - Antennas: the PDK's technology LEF has no antenna rules, so none were checked or repaired.
-- Sign-off's drop check reads the finished layout only, so the drop at placement (1.39% on VDD, 1.51% on VSS at 833 ps) is the project's own estimate with sign-off's power table.
+- Sign-off's drop check reads the finished layout only, so the drop at placement (1.16% on VDD, 1.30% on VSS at 833 ps) is the project's own estimate with sign-off's power table.
 - The SDC and SPEF views are written with the models but not compared with anything.
 - The timing models were compared at 28 ports and at one slew and one load, not at every port and table point.
 - Electromigration, dynamic drop and crosstalk were not analysed.

@@ -40,3 +40,10 @@ The port dumps were then taken again at 2 lanes, once and outside the make targe
 Release 2.0 has the RTL of release 1.1 in ``rtl/`` and the locked bench of release 1.1 in ``tb/``.
 Its mutants check (CI run of commit aa707bd, configuration ``hawthorn_nse_1200``) catches 29 of 30 and 19 of 20, one more set aside by rule, and the survivors are the same two: ``read_hit`` stuck at 1 (now ``nse_output_buffer.sv:101``, since the dropped masks moved the line) and ``word_index[2]`` inverted (``nse_ingest.sv:156``).
 No new survivor appeared, and the bench is locked for this release, so no test was added.
+
+Release 2.1 gates the clocks of the SRAMs and of the information-array entries, with the bench of release 1.1 still locked in ``tb/``.
+Its mutants check (``signoff run signoff/hawthorn_nse_1200.toml --only lock,design,bench,coverage,mutants`` on commit d26a17a, and again in run ``record_30362ad``) catches 29 of 30 and 19 of 20, one more set aside by rule, and the survivors are the same two: ``read_hit`` stuck at 1 (now ``nse_output_buffer.sv:119``) and ``word_index[2]`` inverted (``nse_ingest.sv:156``).
+With the SRAM gate, a stuck ``read_hit[0]`` also opens SRAM 0's gate on those beats, which is the extra read that the analysis above describes, so the survivor is still not observable at the ports.
+No mutant was drawn in the new gate enables, so two were written by hand on copies of commit d26a17a and run with ``--only bench``: the status entry gate opened for the neighbouring entry (``write_tone == 6'(index ^ 1)``) and the tone information gate opened for the other bank (``~commit_bank``).
+Each failed all 12 bench runs at the first tone (``MISMATCH tone 0 (number 0) beat 0``), because an entry without a hold multiplexer loads only when its own gate opens.
+The copies were in /tmp and were not kept.

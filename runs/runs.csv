@@ -37,3 +37,12 @@ record_8619552,8619552,signoff,0.140176,0.000,0.004798,0,0,8033.2,50475,"release
 record_8619552_1200,8619552,signoff,0.030176,0.000,0.004798,0,0,8033.2,50475,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; 68.2 mW; IR VDD 1.48%, VSS 1.68%; drop estimate at placement 1.39% and 1.51%; runs/record_8619552.rst"
 release_8619552,8619552,signoff,0.140176,0.000,0.004798,0,0,8033.2,50475,"signoff run signoff/hawthorn_nse.toml --release on the build of record_8619552: SIGNOFF PASS, 30 checks, record 17 of 17, nothing pending; release 2.0 at 943 ps; runs/record_8619552.rst"
 release_8619552_1200,8619552,signoff,0.030176,0.000,0.004798,0,0,8033.2,50475,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, record 17 of 17, nothing pending; release 2.0 at 833 ps; runs/record_8619552.rst"
+synth_d26a17a,d26a17a,synth,,,not timed,,,,34239,"2.1 RTL with 134 new clock gates and no hold multiplexers on the information arrays; 10909 registers; stitched netlist proved equal to the RTL"
+gates_tree,working tree (RTL d26a17a),final,0.01457,0.000,0.01136,0,,,,"SRAM gates left on the tree builder's net: SRAMs clocked at 93.6 ps against 251.6 ps at the registers; not kept; runs/clock_gates_layout.rst"
+gates_leaf,working tree (RTL d26a17a),final,0.01818,0.000,0.01176,0,,,,"SRAM gates (ICGx1) hung beside the nearest register leaf: 288 ps slew at the SRAM clock pin, SRAMs +162.7 ps after the register mean, clock tree check fails; runs/clock_gates_layout.rst"
+gates_sized,working tree (= dc67451),signoff --only power parasitics slack clocks electrical goals,0.13848,0.000,0.010504,0,,,44962,"SRAM gates sized to ICGx5 LVT under hawthorn_nse (943 ps): 39.54 mW; flow extraction setup +20.7 ps, hold +13.1 ps; clock tree check passes; runs/clock_gates_layout.rst"
+gates_sized_1200,working tree (= dc67451),signoff --only power parasitics slack clocks electrical goals,0.028482,0.000,0.010504,0,,,44962,"the same layout under hawthorn_nse_1200 (833 ps): 42.27 mW; runs/clock_gates_layout.rst"
+record_30362ad,30362ad,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"release 2.1 under hawthorn_nse (943 ps) of make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 29 checks; 39.54 mW (goal 46.0); IR VDD 1.03%, VSS 1.53%; hold FF +10.5 ps; own checks all pass; runs/record_30362ad.rst"
+record_30362ad_1200,30362ad,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; 42.27 mW (goal 50.0); IR VDD 1.16%, VSS 1.71%; drop estimate at placement 1.16% and 1.30%; runs/record_30362ad.rst"
+release_30362ad,30362ad,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse.toml --release on the build of record_30362ad: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.1 at 943 ps; runs/record_30362ad.rst"
+release_30362ad_1200,30362ad,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.1 at 833 ps; runs/record_30362ad.rst"
