@@ -22,7 +22,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "hawthorn_nse_tb",
-    "files": ["tb/nse_ref_model.sv", "tb/nse_tb_pkg.sv", "tb/hawthorn_nse_tb.sv"],
+    "files": ["tb/nse_sram_access_pkg.sv", "tb/nse_ref_model.sv", "tb/nse_tb_pkg.sv", "tb/hawthorn_nse_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 4,

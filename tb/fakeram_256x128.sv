@@ -19,4 +19,22 @@ module fakeram_256x128 (
     end
   end
 
+  // ACCESS COUNTS
+  // The model sees only the edges that the SRAM's clock gate lets through, so it counts the accesses that set the
+  // macro's power, in the RTL and in the netlists alike.
+  int sram = -1;
+
+  initial begin
+    sram = nse_sram_access_pkg::attach($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (sram >= 0 && ce_in === 1'b1) begin
+      if (we_in === 1'b1)
+        nse_sram_access_pkg::writes[sram]++;
+      else if (we_in === 1'b0)
+        nse_sram_access_pkg::reads[sram]++;
+    end
+  end
+
 endmodule

@@ -109,6 +109,13 @@ module hawthorn_nse_tb;
   longint latency_worst [3] = '{-1, -1, -1};   // after a bank close, after the tone before, last tone of a bank
   int     latency_worst_tone [3];
 
+  // SRAM accesses since the end of the last reset, as the tones taken since then should have made them
+  bit     fill_bank = 1'b0;                 // feedback bank that the ingest fills
+  int     bank_tones [2] = '{0, 0};         // tones taken into each feedback bank
+  int     output_tones [2] = '{0, 0};       // tones for each output SRAM, tone t to SRAM t mod 2
+  int     access_checks = 0;                // quiet points at which the counts were compared
+  int     access_checked_total = -1;        // tones since the reset at the last of them
+
   bit     measuring = 1'b0;
   longint first_feedback_edge = -1;
   longint tone_done_edges [$];
@@ -273,6 +280,8 @@ module hawthorn_nse_tb;
       if (model.tones_received != received) begin
         close_edges.push_back(-1);
         bank_ends.push_back(1'b0);
+        output_tones[(bank_tones[0] + bank_tones[1]) % 2]++;
+        bank_tones[fill_bank]++;
         open_tones++;
         if (open_tones == 32 || model.expected[$].end_of_sounding)
           close_bank();
@@ -296,6 +305,7 @@ module hawthorn_nse_tb;
     if (reset_active && edge_b >= 0 && edge_count >= edge_b + 3) begin
       reset_active = 1'b0;
       hold_new_packets = 1'b0;
+      nse_sram_access_pkg::clear();
     end
   end
 
@@ -307,6 +317,10 @@ module hawthorn_nse_tb;
     close_edges.delete();
     bank_ends.delete();
     open_tones = 0;
+    fill_bank = 1'b0;
+    bank_tones = '{0, 0};
+    output_tones = '{0, 0};
+    access_checked_total = -1;
     previous_done_edge = -1;
     out_beat = 0;
     armed = 1'b1;
@@ -379,8 +393,10 @@ module hawthorn_nse_tb;
   function automatic void close_bank();
     for (int index = close_edges.size() - open_tones; index < close_edges.size(); index++)
       close_edges[index] = edge_count;
-    if (open_tones != 0)
+    if (open_tones != 0) begin
       bank_ends[$] = 1'b1;
+      fill_bank = !fill_bank;
+    end
     open_tones = 0;
   endfunction
 
@@ -425,6 +441,45 @@ module hawthorn_nse_tb;
     if (ready_low_edge < start && edge_count - start > latency_bound)
       fail($sformatf("tone %0d has not left %0d cycles after %s at edge %0d", model.expected[0].number,
                      edge_count - start, start == close_edges[0] ? "its bank close" : "the tone before", start));
+  endfunction
+
+  // SRAM ACCESSES
+  // The counts restart at edge B+3 of every reset. They are compared only while no tone is held and no packet is
+  // open, because only then has every tone taken since the reset made all of its 48 accesses.
+  always @(negedge clk) begin
+    if (armed && !reset_active && !model.busy())
+      check_sram_accesses();
+  end
+
+  function automatic int sram_tones(int sram);
+    return sram < nse_sram_access_pkg::OUTPUT_SRAM ? bank_tones[sram / 2]
+                                                   : output_tones[sram - nse_sram_access_pkg::OUTPUT_SRAM];
+  endfunction
+
+  function automatic void check_sram_accesses();
+    for (int sram = 0; sram < nse_sram_access_pkg::SRAMS; sram++) begin
+      if (nse_sram_access_pkg::writes[sram] != 8 * sram_tones(sram)
+          || nse_sram_access_pkg::reads[sram] != 8 * sram_tones(sram))
+        fail($sformatf("SRAM %s has %0d writes and %0d reads since the reset, expected %0d of each, 8 per tone",
+                       nse_sram_access_pkg::NAMES[sram], nse_sram_access_pkg::writes[sram],
+                       nse_sram_access_pkg::reads[sram], 8 * sram_tones(sram)));
+    end
+    if (bank_tones[0] + bank_tones[1] != access_checked_total) begin
+      access_checked_total = bank_tones[0] + bank_tones[1];
+      if (access_checked_total != 0)
+        access_checks++;
+    end
+  endfunction
+
+  // Each model must have found its own SRAM by its instance name
+  function automatic void check_sram_names();
+    if (nse_sram_access_pkg::unnamed != 0)
+      fail($sformatf("%0d SRAM models have no known instance name", nse_sram_access_pkg::unnamed));
+    for (int sram = 0; sram < nse_sram_access_pkg::SRAMS; sram++) begin
+      if (nse_sram_access_pkg::instances[sram] != 1)
+        fail($sformatf("%0d SRAM models took the name %s", nse_sram_access_pkg::instances[sram],
+                       nse_sram_access_pkg::NAMES[sram]));
+    end
   endfunction
 
   // On a tone of unit-norm columns, every output must be orthogonal to each kept foreign direction within rounding
@@ -1561,6 +1616,7 @@ module hawthorn_nse_tb;
     rst_n = 1'b1;
     while (reset_active || reset_low)
       @(negedge clk);
+    check_sram_names();
 
     // A reset between tests, so that each starts from the reset configuration
     foreach (names[index]) begin
@@ -1576,10 +1632,17 @@ module hawthorn_nse_tb;
       fail("traffic left over at the end");
     if (m_axis_tvalid)
       fail("m_axis_tvalid is high with nothing outstanding");
+    check_sram_accesses();
+    if (access_checks == 0)
+      fail("the SRAM access counts were never compared after a tone");
     $display("INFO %0d tones in, %0d out, %0d outputs checked for geometry (worst %f of the bound), %0d resets",
              model.tones_received, tones_out, geometry_checked, geometry_worst, resets_seen);
     $display("INFO energies equal to the threshold %0d, one below it %0d", threshold_equal, threshold_one_below);
     $display("INFO first beat after reset taken at edge B+4 after %0d of %0d resets", taken_after_reset, resets_seen);
+    $display("INFO SRAM accesses matched at %0d quiet points, and since the last reset:", access_checks);
+    for (int sram = 0; sram < nse_sram_access_pkg::SRAMS; sram++)
+      $display("INFO   %-16s %6d writes %6d reads, %0d tones", nse_sram_access_pkg::NAMES[sram],
+               nse_sram_access_pkg::writes[sram], nse_sram_access_pkg::reads[sram], sram_tones(sram));
     if (latency_checked != 0) begin
       $display("INFO worst latency %0d cycles against %0d, over %0d tones",
                latency_worst[0] > latency_worst[1] ? latency_worst[0] : latency_worst[1], latency_bound,
