@@ -123,7 +123,8 @@ $(SCAN_SIM_DIR)/passed: $(SCAN_NETLIST) $(BUILD_DIR)/scan_stitch/chains.tsv scri
 	  --models $(CELL_MODELS) --out $(SCAN_SIM_DIR)/chains.svh
 	$(call rvt_copy,$(SCAN_NETLIST),$(SCAN_SIM_DIR)/netlist_rvt.v)
 	$(SIM) sim $(SIM_OPTIONS) --top scan_shift_tb +incdir+$(SCAN_SIM_DIR) $(addprefix -v ,$(CELL_MODEL_FILES)) \
-	  tb/fakeram_256x128.sv $(SCAN_SIM_DIR)/netlist_rvt.v tests/scan_shift_tb.sv 2>&1 | tee $(SCAN_SIM_DIR)/scan_shift.log
+	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(SCAN_SIM_DIR)/netlist_rvt.v tests/scan_shift_tb.sv 2>&1 \
+	  | tee $(SCAN_SIM_DIR)/scan_shift.log
 	grep -q '^SCAN SHIFT PASS' $(SCAN_SIM_DIR)/scan_shift.log
 	touch $@
 
@@ -132,14 +133,72 @@ $(SCAN_SIM_DIR)/passed: $(SCAN_NETLIST) $(BUILD_DIR)/scan_stitch/chains.tsv scri
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
-$(XCHECK_DIR)/passed: $(XCHECK_RTL) $(XCHECK_NETLIST) tb/fakeram_256x128.sv tests/reset_xcheck_tb.sv FORCE
+$(XCHECK_DIR)/passed: $(XCHECK_RTL) $(XCHECK_NETLIST) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv \
+  tests/reset_xcheck_tb.sv FORCE
 	rm -f $@
 	@mkdir -p $(XCHECK_DIR)
 	$(SIM) sim $(SIM_OPTIONS) --top reset_xcheck_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  tb/fakeram_256x128.sv $(XCHECK_RTL) tests/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/rtl.log
+	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(XCHECK_RTL) tests/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/rtl.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log
 	$(call rvt_copy,$(XCHECK_NETLIST),$(XCHECK_DIR)/netlist_rvt.v)
 	$(SIM) sim $(SIM_OPTIONS) --top reset_xcheck_tb $(addprefix -v ,$(CELL_MODEL_FILES)) \
-	  tb/fakeram_256x128.sv $(XCHECK_DIR)/netlist_rvt.v tests/reset_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/netlist.log
+	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(XCHECK_DIR)/netlist_rvt.v tests/reset_xcheck_tb.sv 2>&1 \
+	  | tee $(XCHECK_DIR)/netlist.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
 	touch $@
+
+# WORD INDEX CHECK
+# Every run of design.json's bench with tests/word_index_check.sv bound into the ingest, which sign-off's bench may
+# not hold. The RTL is simulated from a copy in the build folder, to which WORD_INDEX_RTL_PATCH applies a patch
+# (tests/cases/word_index/mutant_91.patch, for example). A run passes only with BENCH PASS, no error and the
+# checker's closing line with at least one idle cycle checked, so a bind that finds no ingest fails. The flat
+# netlists have no nse_ingest to bind to, and the equivalence runs hold their registers equal to the RTL's.
+WORD_INDEX_DIR := build/word_index/check
+WORD_INDEX_RTL_PATCH ?=
+WORD_INDEX_PERIOD_NS := 0.833
+WORD_INDEX_BENCH = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+WORD_INDEX_SOURCES = tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(addprefix $(WORD_INDEX_DIR)/source/,$(RTL_FILES)) \
+  $(filter-out tb/nse_sram_access_pkg.sv,$(WORD_INDEX_BENCH)) tests/word_index_check.sv
+
+.PHONY: word-index-check
+
+word-index-check: design.json $(RTL_FILES) $(WORD_INDEX_BENCH) tb/fakeram_256x128.sv tests/word_index_check.sv \
+  $(WORD_INDEX_RTL_PATCH)
+	@rm -rf $(WORD_INDEX_DIR)
+	@mkdir -p $(WORD_INDEX_DIR)/logs
+	@for file in $(RTL_FILES); do install -D -m 644 $$file $(WORD_INDEX_DIR)/source/$$file; done
+	@if [[ -n "$(WORD_INDEX_RTL_PATCH)" ]]; then \
+	  patch -p1 --batch --forward --fuzz=0 -d $(WORD_INDEX_DIR)/source -i $(abspath $(WORD_INDEX_RTL_PATCH)) \
+	    > $(WORD_INDEX_DIR)/patch.log 2>&1 \
+	  || { cat $(WORD_INDEX_DIR)/patch.log; echo "WORD INDEX FAIL: $(WORD_INDEX_RTL_PATCH) does not apply"; exit 1; }; \
+	fi
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' \
+	  > $(WORD_INDEX_DIR)/plusargs.txt
+	@start=$$(date +%s); runs=0; failed=(); cycles=0; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d + | tr ' ' ,); \
+	  log=$(WORD_INDEX_DIR)/logs/$$name.log; \
+	  runs=$$((runs + 1)); \
+	  status=0; \
+	  timeout 600 $(SIM) sim $(SIM_OPTIONS) --top hawthorn_nse_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(WORD_INDEX_SOURCES) $$plusargs +period_ns=$(WORD_INDEX_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  checked=$$(sed -n 's/^WORD INDEX CHECKED: \([0-9]*\) .*/\1/p' $$log); \
+	  if [[ $$status = 0 && $${checked:-0} -gt 0 ]] && grep -q '^BENCH PASS$$' $$log \
+	     && ! grep -q -E 'BENCH FAIL|WORD INDEX FAIL|^ERROR|: error:|%Error' $$log; then \
+	    cycles=$$((cycles + checked)); \
+	  else \
+	    [[ $${#failed[@]} -gt 0 ]] || { echo "$$name: exit $$status, $${checked:-no} idle cycles checked"; \
+	      grep -m 3 -E 'FAIL|^ERROR|: error:|%Error|bind' $$log || true; }; \
+	    failed+=($$name); \
+	  fi; \
+	done < $(WORD_INDEX_DIR)/plusargs.txt; \
+	source="RTL$(if $(WORD_INDEX_RTL_PATCH), with $(WORD_INDEX_RTL_PATCH))"; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [[ $$runs -gt 0 && $${#failed[@]} = 0 ]]; then \
+	  echo "WORD INDEX PASS: $$runs runs on the $$source, $$cycles idle cycles checked, $$seconds s" \
+	    | tee $(WORD_INDEX_DIR)/result.txt; \
+	else \
+	  echo "WORD INDEX FAIL: $${#failed[@]} of $$runs runs on the $$source ($${failed[*]}), $$seconds s" \
+	    | tee $(WORD_INDEX_DIR)/result.txt; \
+	  exit 1; \
+	fi
