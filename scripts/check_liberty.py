@@ -16,7 +16,7 @@ LOAD_FF = 10.0                 # the budgets' load on every output
 TOLERANCE_PS = 1.0
 TOLERANCE_SHARE = 0.01
 
-# The clock is the one on the model's clock pin, and every sampled port gets a zero delay against it. Outputs get
+# The clock is the one on the model's clock pin, and every other port gets a zero delay against it. Outputs get
 # their load before the parasitics are read, because a load set after them is timed without them.
 MEASURE_TCL = r"""
 set clocks {}
@@ -184,21 +184,8 @@ def split_bit(name):
     return (bit.group(1), int(bit.group(2))) if bit else (name, None)
 
 
-def choose_ports(pins, clock):
-    # Every scalar port but the clock, and the lowest, middle and highest bit of each bus.
-    buses = {}
-    for name in pins:
-        base, bit = split_bit(name)
-        buses.setdefault(base, []).append(bit)
-    chosen = []
-    for base, bits in sorted(buses.items()):
-        if bits == [None]:
-            if base != clock:
-                chosen.append(base)
-            continue
-        bits.sort()
-        chosen += [f"{base}[{bit}]" for bit in sorted({bits[0], bits[len(bits) // 2], bits[-1]})]
-    return chosen
+def signal_ports(pins, clock):
+    return sorted(name for name in pins if name != clock)
 
 
 def write_wrapper(path, cell, pins):
@@ -281,9 +268,9 @@ def main():
         os.makedirs(args.work, exist_ok=True)
         cell, pins, clock_port, supplies = read_model(args.lib)
         layout_sdc, derate_tcl = write_constraints(args.sdc, args.work)
-        chosen = choose_ports(pins, clock_port)
-        inputs = [port for port in chosen if pins[port] == "input"]
-        outputs = [port for port in chosen if pins[port] == "output"]
+        signals = signal_ports(pins, clock_port)
+        inputs = [port for port in signals if pins[port] == "input"]
+        outputs = [port for port in signals if pins[port] == "output"]
 
         env = {key: value for key, value in os.environ.items() if key != "SIGNOFF_MODE"}
         env.update(CHECK_INPUTS=" ".join(inputs), CHECK_OUTPUTS=" ".join(outputs), CHECK_LOAD=str(LOAD_FF),
@@ -291,13 +278,13 @@ def main():
         layout_env = dict(env, CHECK_SETTINGS=os.path.abspath(args.settings), CHECK_TAG=CORNER_TAGS[args.corner],
                           CHECK_DEF=args.design, CHECK_SDC=layout_sdc, CHECK_SPEF=args.spef)
         ports, (clock, period), layout_arcs = run_session("layout", "openroad", LAYOUT_TCL, layout_env, args,
-                                                             4 * len(chosen))
+                                                             4 * len(signals))
 
         wrapper = os.path.join(args.work, "model_top.v")
         write_wrapper(wrapper, cell, pins)
         model_env = dict(env, CHECK_LIB=args.lib, CHECK_WRAPPER=wrapper, CHECK_CLOCK=clock,
                          CHECK_PERIOD=repr(period), CHECK_DERATES=derate_tcl)
-        _, _, model_arcs = run_session("model", "sta", MODEL_TCL, model_env, args, 4 * len(chosen))
+        _, _, model_arcs = run_session("model", "sta", MODEL_TCL, model_env, args, 4 * len(signals))
     except Unreadable as error:
         print(f"{label} FAIL: the check could not run: {error}")
         return 2
@@ -351,7 +338,7 @@ def main():
     if not compared:
         print(f"{label} FAIL: no arc was compared")
         return 1
-    print(f"{label} {'FAIL' if misses else 'PASS'}: {len(chosen)} sampled ports, {compared} arcs, "
+    print(f"{label} {'FAIL' if misses else 'PASS'}: {len(signals)} ports, {compared} arcs, "
           f"worst {worst[1]}, {len(bounded)} under a path delay not compared"
           + (f", {len(misses)} misses" if misses else ""))
     return 1 if misses else 0
