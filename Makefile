@@ -167,43 +167,76 @@ $(GDS): $(LAYOUT_DIR)/gds/inputs.sha256
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_FINAL_DIR)/$(TOP).def --out $@ 2>&1 | tee $(LAYOUT_DIR)/gds/gds.log
 	@test -s $@
 
+# EXTRACTION
+# The hand-off parasitics are sign-off's own extraction of the final layout, so that the parent times the block
+# with the parasitics that sign-off timed. The flow's extraction put about 8% more capacitance on the nets, which
+# read setup 7 ps worse and hold up to 2.6 ps better than sign-off (runs/views_parasitics.rst). A run empties its
+# folder, so the stamp stands beside it. ASAP7 has one set of extraction rules, so the three corners' files differ
+# only in their date line, which the copies in the views leave empty.
+EXTRACT_DIR := $(LAYOUT_DIR)/extraction
+EXTRACT_TAGS := slow=SS typical=TT fast=FF
+EXTRACT_SPEFS := $(foreach tag,SS TT FF,$(EXTRACT_DIR)/parasitics/$(tag).spef)
+
+# extract_spef(corner): sign-off's parasitics of a view corner
+extract_spef = $(EXTRACT_DIR)/parasitics/$(patsubst $(1)=%,%,$(filter $(1)=%,$(EXTRACT_TAGS))).spef
+
+.PHONY: extraction
+
+extraction: $(EXTRACT_SPEFS)
+
+$(LAYOUT_DIR)/extraction.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).def signoff/$(TOP).toml FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(shell signoff --version 2>/dev/null))
+
+$(EXTRACT_SPEFS) &: $(LAYOUT_DIR)/extraction.sha256
+	signoff run signoff/$(TOP).toml --only parasitics --out $(EXTRACT_DIR) -j $(THREADS) 2>&1 \
+	  | tee $(LAYOUT_DIR)/extraction.log
+	grep -q '^PASS  *parasitics' $(LAYOUT_DIR)/extraction.log
+	@for spef in $(EXTRACT_SPEFS); do test -s $$spef || { echo "no $$spef"; exit 1; }; done
+
 # HAND-OFF VIEWS
-# One session a view: the abstract gives the LEF and netlist, each grade's period both modes' SDC, and each
-# corner its Liberty and SPEF.
+# One session a view: the abstract gives the LEF and netlist, each corner its Liberty, timed with the copy of
+# sign-off's parasitics that is handed off beside it, and each corner at each grade's period both modes' SDC.
+# The port budgets of an SDC count from a register near the mean clock arrival, which differs between corners, so
+# each corner has its own SDC, read on that corner's cells and parasitics as sign-off reads it.
 VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_PERIODS := 943 833
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP).$(corner).lib)
 VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
 VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).v
-VIEW_FUNC_SDCS := $(foreach period,$(VIEW_PERIODS),$(VIEW_DIR)/$(TOP).func_$(period).sdc)
-VIEW_SDCS := $(VIEW_FUNC_SDCS) $(foreach period,$(VIEW_PERIODS),$(VIEW_DIR)/$(TOP).shift_$(period).sdc)
+VIEW_SDC_KEYS := $(foreach period,$(VIEW_PERIODS),$(foreach corner,$(VIEW_CORNERS),$(period).$(corner)))
+VIEW_FUNC_SDCS := $(foreach key,$(VIEW_SDC_KEYS),$(VIEW_DIR)/$(TOP).func_$(key).sdc)
+VIEW_SDCS := $(VIEW_FUNC_SDCS) $(foreach key,$(VIEW_SDC_KEYS),$(VIEW_DIR)/$(TOP).shift_$(key).sdc)
 VIEW_FILES := $(VIEW_DIR)/$(TOP).lef $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS)
 
 views: $(VIEW_DIR)/$(TOP).lef $(VIEW_FUNC_SDCS) $(VIEW_LIBS)
 
-$(VIEW_DIR)/inputs.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).odb flow/views.tcl $(VIEW_TIMER_TCL) $(LAYOUT_INPUTS) $(SHIFT_SDC) FORCE
+$(VIEW_DIR)/inputs.sha256: $(LAYOUT_FINAL_DIR)/$(TOP).odb flow/views.tcl $(VIEW_TIMER_TCL) $(LAYOUT_INPUTS) $(SHIFT_SDC) \
+  $(EXTRACT_SPEFS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) period=$(CORE_PERIOD) $(PNR_VERSION))
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha256
 	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/abstract.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=abstract)
 	@test -s $@
 
-$(VIEW_FUNC_SDCS): $(VIEW_DIR)/$(TOP).func_%.sdc: $(VIEW_DIR)/inputs.sha256
-	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/constraints_$*.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=constraints \
-	  CORE_PERIOD=$* SHIFT_SDC=$(SHIFT_SDC))
-	@test -s $@ && test -s $(VIEW_DIR)/$(TOP).shift_$*.sdc
+$(VIEW_SPEFS): $(VIEW_DIR)/$(TOP).%.spef: $(VIEW_DIR)/inputs.sha256
+	sed '1,10s/^\*DATE .*/*DATE ""/' $(call extract_spef,$*) > $@
 
-$(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/inputs.sha256
+$(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/$(TOP).%.spef
 	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/$*.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=$* \
-	  VIEW_TIMER_TCL=$(abspath $(VIEW_TIMER_TCL)))
+	  VIEW_TIMER_TCL=$(abspath $(VIEW_TIMER_TCL)) VIEW_SPEF=$<)
 	@test -s $@
+
+# The stem is the period and the corner, as in 943.slow.
+.SECONDEXPANSION:
+$(VIEW_FUNC_SDCS): $(VIEW_DIR)/$(TOP).func_%.sdc: $(VIEW_DIR)/$(TOP).$$(subst .,,$$(suffix $$*)).spef
+	$(call run_flow,flow/views.tcl,$(VIEW_DIR)/constraints_$*.log,BUILD_DIR=$(LAYOUT_DIR) VIEW=constraints \
+	  CORE_PERIOD=$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) VIEW_SPEF=$< SHIFT_SDC=$(SHIFT_SDC))
+	@test -s $@ && test -s $(VIEW_DIR)/$(TOP).shift_$*.sdc
 
 $(VIEW_ABSTRACT): $(VIEW_DIR)/$(TOP).lef ;
 
 $(VIEW_DIR)/$(TOP).shift_%.sdc: $(VIEW_DIR)/$(TOP).func_%.sdc ;
-
-$(VIEW_SPEFS): $(VIEW_DIR)/$(TOP).%.spef: $(VIEW_DIR)/$(TOP).%.lib ;
 
 # HAND-OFF
 # The views, the GDS and the register sites of the placement script, with a checksum list.
@@ -360,6 +393,94 @@ PIN_TABLE := doc/pins.rst
 
 pin-table: $(LAYOUT_FINAL_DIR)/$(TOP).def
 	python3 scripts/pin_table.py --def $< --out $(PIN_TABLE)
+
+# HAND-OFF TIMING
+# The hand-off netlist, SPEF and SDC timed alone with the kit's cell views, one session for each corner, mode and
+# period, against the slack of both sign-off runs of the same build.
+VIEWS_TIMING_DIR := $(CHECK_DIR)/views_timing
+SIGNOFF_REPORTS := 943=build/signoff/$(TOP)/report.json 833=build/signoff/$(TOP)_1200/report.json
+
+.PHONY: views-timing
+
+views-timing: $(HANDOFF_DIR)/SHA256SUMS scripts/views_timing.py scripts/views_timing.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_TIMING_DIR)
+	python3 scripts/views_timing.py --handoff $(HANDOFF_DIR) --top $(TOP) --settings flow/settings.tcl \
+	  --script scripts/views_timing.tcl $(addprefix --signoff ,$(SIGNOFF_REPORTS)) --work $(VIEWS_TIMING_DIR) \
+	  --jobs $(THREADS) 2>&1 | tee $(VIEWS_TIMING_DIR).txt
+
+# SRAM PATHS
+# The SRAM has a typical view only. Its clock to output, setup and hold are scaled by the kit's own ratio of cell
+# delays between each corner and TT, read at the slews and loads of the SRAM pins, and every path into and out of
+# each SRAM is timed at SS and FF at both periods, with the scaled view and with the typical one, on sign-off's
+# parasitics of the final layout.
+SRAM_DIR := $(LAYOUT_DIR)/sram_paths
+SRAM_LIBERTY_DIR := $(SRAM_DIR)/liberty
+SRAM_KIT_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_PERIODS := 943 833
+SRAM_SIGNOFF := 943=build/signoff/$(TOP) 833=build/signoff/$(TOP)_1200
+
+.PHONY: sram-paths
+
+sram-paths: $(LAYOUT_FINAL_DIR)/$(TOP).def $(EXTRACT_SPEFS)
+	@rm -rf $(SRAM_DIR)
+	@mkdir -p $(SRAM_DIR)/logs
+	@start=$$(date +%s); status=0; \
+	{ BUILD_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) SRAM_SPEF=$(call extract_spef,typical) \
+	    SRAM_PINS=$(SRAM_DIR)/sram_pins.tsv \
+	    openroad -exit -no_init -threads $(THREADS) scripts/sram_pins.tcl > $(SRAM_DIR)/logs/pins.log 2>&1 \
+	    || { tail -n 5 $(SRAM_DIR)/logs/pins.log; echo "SRAM PATHS FAIL: no slews and loads at the SRAM pins"; exit 1; }; \
+	  python3 scripts/sram_liberty.py --pins $(SRAM_DIR)/sram_pins.tsv --kit $(SRAM_KIT_DIR) \
+	    --sram $(SRAM_KIT_DIR)/fakeram_256x128.lib --out $(SRAM_LIBERTY_DIR) \
+	    || { echo "SRAM PATHS FAIL: no derived SRAM views"; exit 1; }; \
+	  for entry in $(SRAM_SIGNOFF); do \
+	    period=$${entry%%=*}; \
+	    for corner in slow fast; do \
+	      tag=$$(test $$corner = slow && echo SS || echo FF); \
+	      for view in scaled typical; do \
+	        log=$(SRAM_DIR)/logs/$${view}_$${corner}_$$period.log; \
+	        BUILD_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) CORE_PERIOD=$$period CORNER=$$corner SRAM_VIEW=$$view \
+	          SRAM_SPEF=$(EXTRACT_DIR)/parasitics/$$tag.spef SRAM_LIBERTY_DIR=$(SRAM_LIBERTY_DIR) \
+	          SRAM_PATHS_DIR=$(SRAM_DIR) \
+	          openroad -exit -no_init -threads $(THREADS) scripts/sram_paths.tcl > $$log 2>&1 \
+	          || { echo "$$view SRAM view, $$corner corner, $$period ps:"; tail -n 3 $$log; }; \
+	      done; \
+	    done; \
+	  done; \
+	  python3 scripts/sram_table.py --dir $(SRAM_DIR) --periods $(SRAM_PERIODS) $(addprefix --signoff ,$(SRAM_SIGNOFF)); \
+	} 2>&1 | tee $(SRAM_DIR)/sram_paths.txt || status=$$?; \
+	echo "sram-paths took $$(( $$(date +%s) - start )) s" | tee -a $(SRAM_DIR)/sram_paths.txt; \
+	exit $$status
+
+# WORD INDEX PROOF
+# The ingest beside a copy with WORD_INDEX_PROOF_PATCH applied, both from one arbitrary state and on the same
+# inputs. The proof by k-induction holds every output that the feedback buffer reads equal, and write_own,
+# write_address and write_data only while write_enable is high. A proof that does not finish fails.
+WORD_INDEX_PROOF_DIR := build/word_index/proof
+WORD_INDEX_PROOF_PATCH ?= tests/cases/word_index/mutant_91.patch
+WORD_INDEX_PROOF_FILES := tests/word_index_proof/word_index.sby tests/word_index_proof/word_index_miter.sv
+
+.PHONY: word-index-proof
+
+word-index-proof: rtl/nse_ingest.sv $(WORD_INDEX_PROOF_FILES) $(WORD_INDEX_PROOF_PATCH)
+	@rm -rf $(WORD_INDEX_PROOF_DIR)
+	@mkdir -p $(WORD_INDEX_PROOF_DIR)/mutant/rtl
+	cp rtl/nse_ingest.sv $(WORD_INDEX_PROOF_FILES) $(WORD_INDEX_PROOF_DIR)
+	cp rtl/nse_ingest.sv $(WORD_INDEX_PROOF_DIR)/mutant/rtl
+	patch -p1 --batch --forward --fuzz=0 -d $(WORD_INDEX_PROOF_DIR)/mutant -i $(abspath $(WORD_INDEX_PROOF_PATCH))
+	sed 's/^module nse_ingest (/module nse_ingest_mutant (/' $(WORD_INDEX_PROOF_DIR)/mutant/rtl/nse_ingest.sv \
+	  > $(WORD_INDEX_PROOF_DIR)/nse_ingest_mutant.sv
+	grep -q '^module nse_ingest_mutant (' $(WORD_INDEX_PROOF_DIR)/nse_ingest_mutant.sv
+	@start=$$(date +%s); status=0; \
+	(cd $(WORD_INDEX_PROOF_DIR) && timeout 900 sby -f word_index.sby > sby.log 2>&1) || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [[ $$status = 0 ]] && grep -q 'successful proof by k-induction' $(WORD_INDEX_PROOF_DIR)/sby.log \
+	   && grep -q 'DONE (PASS, rc=0)' $(WORD_INDEX_PROOF_DIR)/sby.log; then \
+	  echo "WORD INDEX PROOF PASS: outputs equal with $(WORD_INDEX_PROOF_PATCH), proved by k-induction, $$seconds s"; \
+	else \
+	  grep -E 'Assert failed|ERROR|DONE' $(WORD_INDEX_PROOF_DIR)/sby.log | sed 's/^SBY [0-9:]* //' | head -n 5; \
+	  echo "WORD INDEX PROOF FAIL: $(WORD_INDEX_PROOF_PATCH), exit $$status, $$seconds s"; \
+	  exit 1; \
+	fi
 
 # SIGN-OFF
 # Both speed grades read the one layout: signoff/hawthorn_nse.toml at 943 ps and signoff/hawthorn_nse_1200.toml

@@ -5,7 +5,8 @@ set_thread_count $threads
 set reports [stage_dir views]
 
 # Each session writes one view set: VIEW=abstract gives the LEF and netlist, VIEW=constraints the SDC of both
-# modes at the period in CORE_PERIOD, and VIEW=slow, typical or fast the Liberty model and SPEF of that corner.
+# modes at the period in CORE_PERIOD for the corner in VIEW_CORNER, and VIEW=slow, typical or fast the Liberty
+# model of that corner.
 # With several corners in one session the fast model took the slow clock-to-output, which hides hold misses at
 # the top.
 set view $::env(VIEW)
@@ -13,10 +14,14 @@ set corners {slow _SS_ typical _TT_ fast _FF_}
 if {$view ni {abstract constraints} && ![dict exists $corners $view]} {
     error "VIEW is $view, not abstract, constraints, slow, typical or fast"
 }
+set corner [expr {$view eq "constraints" ? $::env(VIEW_CORNER) : $view}]
+if {$view eq "constraints" && ![dict exists $corners $corner]} {
+    error "VIEW_CORNER is $corner, not slow, typical or fast"
+}
 
 # LIBRARIES
 # The corner's cell views follow the slow list by name. The SRAM has one typical view, which serves every corner.
-set corner_tag [expr {[dict exists $corners $view] ? [dict get $corners $view] : "_SS_"}]
+set corner_tag [expr {[dict exists $corners $corner] ? [dict get $corners $corner] : "_SS_"}]
 foreach library $slow_libs {
     read_liberty [string map [list _SS_ $corner_tag] $library]
 }
@@ -32,16 +37,18 @@ if {$view eq "abstract"} {
     write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
 } elseif {$view eq "constraints"} {
     # CONSTRAINTS
-    # Each mode's SDC is written as read on this layout, so its port delays name their reference pins. The first
+    # Each mode's SDC is written as read on this layout, so its port delays name their reference pins. These are
+    # chosen near the mean clock arrival of the corner, so the corner's parasitics are read first. The first
     # set_mode takes over the default mode and drops what the shift SDC set there.
     set period $::env(CORE_PERIOD)
+    read_spef $::env(VIEW_SPEF)
     read_sdc_strict [setting_from_env SHIFT_SDC $root_dir/constraints/shift.sdc]
     set_propagated_clock [all_clocks]
-    write_sdc $reports/$design.shift_$period.sdc
+    write_sdc $reports/$design.shift_$period.$corner.sdc
     set_mode func
     read_sdc_strict $func_sdc
     set_propagated_clock [all_clocks]
-    write_sdc $reports/$design.func_$period.sdc
+    write_sdc $reports/$design.func_$period.$corner.sdc
 } else {
     # CONSTRAINTS
     # The model counts the driving cell of the clock port into every arc (25 ps), so the top would read hold from
@@ -67,9 +74,9 @@ if {$view eq "abstract"} {
     set_propagated_clock [all_clocks]
 
     # PARASITICS
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $reports/$design.$view.spef
-    read_spef $reports/$design.$view.spef
+    # The model is timed with sign-off's extraction of the final layout, which is handed off beside it. The
+    # router's own extraction read hold up to 2.6 ps better than sign-off at FF.
+    read_spef $::env(VIEW_SPEF)
 
     # TIMING MODEL
     # The model must time the inputs of a gate that share one net one at a time, as sign-off and the cell tables

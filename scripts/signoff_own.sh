@@ -21,6 +21,10 @@ checks=(
   "liberty_slow|liberty-check-slow|^LIBERTY slow (PASS|FAIL)"
   "liberty_typical|liberty-check-typical|^LIBERTY typical (PASS|FAIL)"
   "liberty_fast|liberty-check-fast|^LIBERTY fast (PASS|FAIL)"
+  "views_timing|views-timing|^VIEWS (PASS|FAIL)"
+  "sram_paths|sram-paths|^SRAM PATHS (PASS|FAIL)"
+  "word_index|word-index-check|^WORD INDEX (PASS|FAIL)"
+  "word_index_proof|word-index-proof|^WORD INDEX PROOF (PASS|FAIL)"
   "footprint|footprint-check|^FOOTPRINT (PASS|FAIL)"
   "ir_placed|ir-placed|^IR PLACED (PASS|FAIL)"
 )
