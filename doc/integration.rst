@@ -4,19 +4,21 @@ Hawthorn-NSE integration notes
 Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, of 210.384 x 151.200 um, placed three times in the SoC, once per radio.
 Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock, the supply grid and the reset sequence given here.
 Ports, packet formats and the reset sequence are defined in the interface document.
-Figures below come from the sign-off runs of ``record_30362ad`` (release 2.1) and the project's own checks on the same layout (``runs/record_30362ad.rst``).
+Figures below come from the sign-off runs of ``record_30362ad`` (release 2.1) and the project's own checks on the same layout (``runs/record_30362ad.rst``), and those of the views, the hand-off timing and the SRAM paths from run ``record_c5c4d42`` (release 2.2, the same layout, ``runs/record_c5c4d42.rst``).
 
 Speed grades
 ------------
 
 Release 2.1, like release 2.0, is one layout, signed off at 943 ps (1.06 GHz, configuration ``signoff/hawthorn_nse.toml``) and at 833 ps (1.2 GHz, ``signoff/hawthorn_nse_1200.toml``), so parts can be sorted into two grades from one design.
 Both grades have the same GDS, LEF, netlist, SPEF and timing models, and the same footprint and pins as releases 1.0 and 1.1.
-Only the constraints differ, and ``make handoff`` writes both modes' SDC at each period (``hawthorn_nse.func_943.sdc``, ``func_833``, ``shift_943``, ``shift_833``).
+Only the constraints differ, and ``make handoff`` writes both modes' SDC at each period for each corner (``hawthorn_nse.func_943.slow.sdc``, ``func_833.slow``, ``shift_943.slow`` and so on).
 The function is that of release 1.1, with the dropped masks in the status beat (interface document, section Output packets).
 
 Release 2.1 gates the clocks of the six SRAMs and of the per-tone information arrays, which lowers the power on the workload by 37% at 943 ps and 38% at 833 ps (section Power).
 Its footprint, pins and supply grid are those of release 2.0, and the footprint check compares its LEF with the 1.0 table (pins and M9 supply shapes) as for release 2.0.
 Its function, cycles and port budgets are unchanged. The clock insertion delay is about 27 ps longer at SS (section Clock), which the new timing models carry, so a parent built for release 2.0 takes release 2.1 with its new views.
+
+Release 2.2 has the layout, netlist, LEF and GDS of release 2.1. Its SPEF is sign-off's own extraction, its timing models are written with it, and each corner has its own SDC, so the parent reads release 2.2's views in place of release 2.1's (section Timing the views).
 
 For the parent, the change of release 2.0 from release 1.1 is in the supply grid: the M8 straps of each net are 10 um apart in place of 20, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds stand at rail ends inside the block.
 The M9 straps and the bump feed points are those of release 1.0, so a parent's bump plan serves every release.
@@ -47,10 +49,10 @@ None of them is committed.
      - written from the final database, without fill, decap and tap cells
    * - parasitics
      - ``hawthorn_nse.slow.spef``, ``.typical.spef``, ``.fast.spef``
-     - extracted with the PDK's rules in the session of each model
+     - sign-off's own extraction of the final layout (``make extraction``), with its date line left empty. The PDK has one set of extraction rules, so the three files are the same.
    * - constraints
-     - ``hawthorn_nse.func_943.sdc``, ``.shift_943.sdc``, ``.func_833.sdc``, ``.shift_833.sdc``
-     - each mode's constraints at each grade's period, as read on the final layout, one session a period
+     - ``hawthorn_nse.func_943.slow.sdc``, ``.shift_943.slow.sdc`` and so on, twelve files
+     - each mode's constraints at each grade's period for each corner, as read on the final layout with that corner's cells and parasitics, one session a corner and period
    * - placement script
      - ``flow/bitslice.tcl`` and ``hawthorn_nse.sites.tsv``
      - the script places the scripted registers and writes their sites
@@ -58,11 +60,55 @@ None of them is committed.
 The views are checked against the layout as follows.
 
 - ``scripts/check_lef.py`` holds the LEF to the routed DEF: size, origin, every pin's name, direction, layer, shape and edge, and obstruction cover of M1 to M7.
-- ``scripts/check_liberty.py`` holds each corner's model to the layout timed with that corner's cells and parasitics, at 28 sampled ports (every scalar port but ``clk`` and the lowest, middle and highest bit of each bus). It compares input setup and hold and output clock-to-output, rising and falling, within 1 ps or 1% of the arc.
+- ``scripts/check_liberty.py`` holds each corner's model to the layout timed with that corner's cells and parasitics, at every signal port (874 ports and 3,492 arcs a corner). It compares input setup and hold and output clock-to-output, rising and falling, within 1 ps or 1% of the arc.
+- ``scripts/views_timing.py`` (``make views-timing``) times the hand-off netlist, SPEF and SDC alone, with the PDK's cell Liberty and the SRAM's typical view, one session for each corner, mode and period, and holds each worst setup and hold slack to sign-off's figure of the same layout. A figure of the views may not be better than sign-off's.
 - ``scripts/footprint.py check`` holds the signal pins of the final DEF and the M9 supply shapes of the LEF to those of release 1.0 (``tests/cases/footprint/release_1.0.tsv``), and lists the supply shapes of other layers that differ.
 - Sign-off's ``drc`` and ``lvs`` read the GDS, and its ``gatesim`` runs every bench run on the netlist of the final layout.
 
-The LEF and Liberty scripts run in ``make signoff``, and each was seen to fail on the bad inputs in ``tests/cases/`` (``runs/release_84324c8.rst``). The footprint check runs there too, and was seen to fail on a reference with one pin moved and on one with one M9 strap moved (``runs/power_grid_833.rst``).
+The LEF, Liberty and hand-off timing scripts run in ``make signoff``. The LEF and Liberty scripts were seen to fail on the bad inputs in ``tests/cases/`` (``runs/release_84324c8.rst``, and for the check of every port ``runs/record_c5c4d42.rst``), and the hand-off timing check on the views of release 2.1 (``runs/views_parasitics.rst``). The footprint check runs there too, and was seen to fail on a reference with one pin moved and on one with one M9 strap moved (``runs/power_grid_833.rst``).
+
+Timing the views
+~~~~~~~~~~~~~~~~
+
+A parent that times the block from the hand-off views alone gets the figures below, beside sign-off's (run ``record_c5c4d42``, ``make views-timing``).
+
+.. list-table:: Worst slack, views against sign-off (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup at 943 ps
+     - setup at 833 ps
+     - hold
+   * - func, SS
+     - +138.48 (sign-off +138.48)
+     - +28.48 (+28.48)
+     - +33.76 (+33.76)
+   * - func, TT
+     - +243.02 (+244.32)
+     - +133.02 (+134.32)
+     - +22.87 (+22.87)
+   * - func, FF
+     - +294.95 (+295.68)
+     - +184.95 (+185.68)
+     - +10.50 (+10.50)
+   * - shift, SS
+     - +879.86 (+879.86)
+     - +769.86 (+769.86)
+     - +33.76 (+33.76)
+   * - shift, TT
+     - +901.86 (+901.86)
+     - +791.86 (+791.86)
+     - +22.87 (+22.87)
+   * - shift, FF
+     - +910.63 (+910.63)
+     - +800.63 (+800.63)
+     - +10.50 (+10.50)
+
+Hold is the same at both periods.
+Every figure equals sign-off's except func setup at TT and FF, where the views read 1.30 and 0.73 ps worse. The worst path there starts at ``m_axis_tready``, and the SDC of the views counts the port budgets from another register near the mean clock arrival than sign-off takes at that corner.
+Until release 2.1 the hand-off SPEF came from the router's own extraction, which put about 8% more capacitance on the nets and read hold up to 2.6 ps better than sign-off at FF (``runs/views_parasitics.rst``), so release 2.2 hands off sign-off's parasitics.
+
+The PDK's clock gate view gives its falling clock arc a condition on ``ENA`` and ``SE``. With ``scan_en`` held high in shift mode, OpenSTA then passes no clock through the gates and leaves 7,991 endpoints untimed. Sign-off and ``make views-timing`` read a copy of the sequential views without that condition, and a parent that times the block's netlist must do the same.
 
 Pins
 ----
@@ -200,12 +246,50 @@ Every path through an SRAM is timed with that view at every corner, with 10% der
 This covers the SRAM read data into the register file and the output stream, and the SRAM address, data and enable inputs with their hold buffers.
 Power and drop rest on 3 mW for each SRAM.
 
+``make sram-paths`` estimates these paths at the corners.
+It scales the macro's clock-to-output, setup, hold and minimum period by the PDK's own ratio of cell delay between the corner and TT, read from BUFx2, INVx2 and SDFHx1 of each threshold voltage at the slews and loads measured at the SRAM pins of the routed layout.
+The ratios span 1.216 to 1.584 at SS and 0.651 to 0.834 at FF.
+Each check takes the end of the span that makes it worse: the largest ratio for the late clock-to-output, setup and hold, and the smallest for the early clock-to-output.
+The derived views are made in the build folder and are never handed off.
+Every path into and out of each SRAM is then timed at SS and FF at both periods on sign-off's parasitics, with the scaled view and with the typical one, and the check fails on a negative slack under either.
+
+.. list-table:: Worst SRAM paths, estimates (run ``record_c5c4d42``, ps)
+   :header-rows: 1
+
+   * - check
+     - scaled view
+     - typical view
+     - path
+   * - setup at SS, 943 ps
+     - +183.5
+     - +326.1
+     - ``u_bank0_foreign`` read data into the register file's load register
+   * - setup at SS, 833 ps
+     - +73.5
+     - +216.1
+     - the same
+   * - hold at SS
+     - +58.3
+     - +90.4
+     - write data into output SRAM ``u_sram0``
+   * - hold at FF
+     - +19.6
+     - +10.5
+     - write data into ``u_bank0_own`` (``wd_in[34]``)
+
+The read path at 833 ps stays positive until the SRAM's access time at SS is about 1.89 times its typical value.
+The worst hold at FF is read with the typical view, whose 50 ps hold requirement is larger than the scaled one, and stays positive up to a requirement of about 59.5 ps.
+The address, enable and write data figures of the typical view equal sign-off's.
+
+At SS, five write data pins of each output SRAM (``wd_in[2]``, ``[3]``, ``[10]``, ``[11]`` and ``[13]``) see an input slew of 239 to 260 ps, and up to 229 ps at TT, against the 227 ps at which the SRAM view's tables end and its default maximum transition.
+Sign-off's slew check does not report the SRAM's input pins, and its worst slew at SS is 239 ps against 320 ps.
+The setup and hold tables of those pins do not change with slew, so the figures above hold, but the macro is not characterized at that slew.
+
 Not checked
 -----------
 
 - Antennas: the PDK's technology LEF has no antenna rules, so none were checked or repaired.
 - Sign-off's drop check reads the finished layout only, so the drop at placement (1.16% on VDD, 1.30% on VSS at 833 ps) is the project's own estimate with sign-off's power table.
-- The SDC and SPEF views are written with the models but not compared with anything.
-- The timing models were compared at 28 ports and at one slew and one load, not at every port and table point.
+- The timing models were compared at every signal port, but at one slew and one load, not at every table point.
 - Electromigration, dynamic drop and crosstalk were not analysed.
 - Timing of the block inside the parent (flat, with the parent's tree) is the parent's check.

@@ -46,3 +46,13 @@ record_30362ad,30362ad,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"release
 record_30362ad_1200,30362ad,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; 42.27 mW (goal 50.0); IR VDD 1.16%, VSS 1.71%; drop estimate at placement 1.16% and 1.30%; runs/record_30362ad.rst"
 release_30362ad,30362ad,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse.toml --release on the build of record_30362ad: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.1 at 943 ps; runs/record_30362ad.rst"
 release_30362ad_1200,30362ad,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.1 at 833 ps; runs/record_30362ad.rst"
+record_39f30a0,39f30a0,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"clean-clone record run of the 2.1 checkout with its records, to test the rebuild: final DEF and GDS digests equal to record_30362ad, SIGNOFF PASS at 943 ps with the same figures, runs/signoff.csv unchanged; own checks all pass; runs/record_c5c4d42.rst"
+record_39f30a0_1200,39f30a0,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same build under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks, the figures of record_30362ad_1200"
+views_flow_spef,39f30a0,views,0.131320,,0.013140,,,7708.8,44962,"make views-timing on the hand-off of release 2.1 (the router's SPEF) on the build of record_39f30a0: VIEWS FAIL, hold read 1.18 ps better than sign-off at SS and 2.63 ps at FF, setup 7.16 ps worse at SS; WNS and hold are the views' figures at 943 ps; runs/views_parasitics.rst"
+so_1200,a4c13e5,function,,,,,,,,"signoff run signoff/hawthorn_nse_1200.toml --only lock,design,bench,coverage,mutants on the 2.2 bench (working tree of a4c13e5): all pass, mutants 30 of 30 and 19 of 20, 100% of lines and branches; runs/mutants.rst"
+so_943,a4c13e5,function,,,,,,,,"the same under signoff/hawthorn_nse.toml: all pass, mutants 30 of 30 and 19 of 20; runs/mutants.rst"
+so_gatesim_1200,a4c13e5,gatesim,,,,,,,,"signoff gatesim of the 2.2 bench on the synthesized netlist and final layout of record_39f30a0: 24 of 24, access counts held on both netlists; runs/mutants.rst"
+record_c5c4d42,c5c4d42,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"release 2.2 under hawthorn_nse (943 ps) of make signoff SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS, 29 checks; layout of 2.1 rebuilt with the same DEF and GDS digests; 39.54 mW; mutants 30 of 30 and 19 of 20; views timing and SRAM paths pass; runs/record_c5c4d42.rst"
+record_c5c4d42_1200,c5c4d42,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; 42.27 mW; runs/record_c5c4d42.rst"
+release_c5c4d42,c5c4d42,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse.toml --release on the build of record_c5c4d42: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.2 at 943 ps; runs/record_c5c4d42.rst"
+release_c5c4d42_1200,c5c4d42,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.2 at 833 ps; runs/record_c5c4d42.rst"
