@@ -38,7 +38,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_def $build_dir/final/$design.def
-set spef [setting_from_env SRAM_SPEF $build_dir/final/$design.spef]
+set spef $::env(SRAM_SPEF)
 read_spef $spef
 
 # CONSTRAINTS

@@ -140,7 +140,7 @@ module word_index_miter (
 
   // STATE
   // Every register but the word index is equal, and the word index differs at most in bit 2 and only while no
-  // tone is filling. These make the output assertions inductive at a depth of one.
+  // tone is filling. These make the output assertions inductive.
   localparam logic [1:0] DISCARD = 2'd0;   // encodings of the ingest's state_t
   localparam logic [1:0] HEADER = 2'd1;
 
