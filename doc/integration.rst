@@ -281,7 +281,7 @@ The read path at 833 ps stays positive until the SRAM's access time at SS is abo
 The worst hold at FF is read with the typical view, whose 50 ps hold requirement is larger than the scaled one, and stays positive up to a requirement of about 59.5 ps.
 The address, enable and write data figures of the typical view equal sign-off's.
 
-At SS, five write data pins of each output SRAM (``wd_in[2]``, ``[3]``, ``[10]``, ``[11]`` and ``[13]``) see an input slew of 239 to 260 ps, and up to 229 ps at TT, against the 227 ps at which the SRAM view's tables end and its default maximum transition.
+At SS, five write data pins of each output SRAM (``wd_in[2]``, ``[3]``, ``[10]``, ``[11]`` and ``[13]``) see an input slew of 239 to 260 ps, and up to 229 ps at TT, against the 227 ps at which the SRAM view's tables end and its default maximum transition (a timing session on the build of run ``record_39f30a0`` with sign-off's parasitics, outside the make targets, and ``build/hawthorn_nse/sram_paths/sram_pins.tsv`` of ``make sram-paths`` at TT).
 Sign-off's slew check does not report the SRAM's input pins, and its worst slew at SS is 239 ps against 320 ps.
 The setup and hold tables of those pins do not change with slew, so the figures above hold, but the macro is not characterized at that slew.
 

@@ -187,8 +187,10 @@ Not run or not checked
   circuits at 0.63 V. The scaled hold requirement at FF is smaller than the typical one, so the verdict also takes
   the typical view.
 - Five write data pins of each output SRAM see 239 to 260 ps of input slew at SS (up to 229 ps at TT), beyond the
-  227 ps at which the SRAM view's tables and its default maximum transition end. Sign-off's slew check does not
-  report the SRAM's input pins, and the layout was not changed for it.
+  227 ps at which the SRAM view's tables and its default maximum transition end. The SS figures come from a timing
+  session on the build of ``record_39f30a0`` with sign-off's parasitics, run by hand and not kept, and the TT
+  figure from ``sram_pins.tsv`` of ``make sram-paths``. Sign-off's slew check does not report the SRAM's input pins,
+  and the layout was not changed for it.
 - The hand-off SDC's port budgets count from a register that the timer of the views picks near the mean clock
   arrival of each corner, which at TT and FF is not the one that sign-off picks; the views read func setup there
   1.30 and 0.73 ps worse than sign-off.
