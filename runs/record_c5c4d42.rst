@@ -34,6 +34,10 @@ The synthesized netlist of this run equals that of ``record_39f30a0`` (SHA-256 5
 which the synthesis stamp holds, changed its bench file list.
 No stage's output was found to differ, so no cause had to be traced.
 
+Commit d30b13e, after this run, makes the SRAM pin and path sessions stop when make names no SPEF, where they had
+fallen back to the router's; make always names sign-off's, so this run's figures stand. Its pin session, run by hand
+on the build of ``record_39f30a0``, wrote the same ``sram_pins.tsv`` as ``make sram-paths``.
+
 Mutant survivors
 ----------------
 
