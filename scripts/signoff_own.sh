@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=${OWN_DIR:-build/signoff/own}
 summary=$log_dir/summary.txt
+layout_final=${LAYOUT_FINAL_DIR:-build/hawthorn_nse_eco/final}
 
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -11,8 +12,8 @@ mkdir -p "$log_dir"
 # CHECKS
 # Each row: the check's key in signoff/pending, its make target and options, and the pattern of its result line.
 checks=(
-  "scan_shift|scan-sim SCAN_STAGE=final|^SCAN SHIFT"
-  "reset_xcheck|xcheck XCHECK_NETLIST=build/hawthorn_nse/final/hawthorn_nse.v|^XCHECK"
+  "scan_shift|scan-sim SCAN_NETLIST=$layout_final/hawthorn_nse.v|^SCAN SHIFT"
+  "reset_xcheck|xcheck XCHECK_NETLIST=$layout_final/hawthorn_nse.v|^XCHECK"
   "vt_share|vt-share|^SLVT share"
   "floorplan_placed|floorplan-check|^[0-9]+ passed, [0-9]+ failed$"
   "floorplan_routed|sites-check|^[0-9]+ passed, [0-9]+ failed$"
@@ -23,6 +24,7 @@ checks=(
   "liberty_fast|liberty-check-fast|^LIBERTY fast (PASS|FAIL)"
   "views_timing|views-timing|^VIEWS (PASS|FAIL)"
   "sram_paths|sram-paths|^SRAM PATHS (PASS|FAIL)"
+  "sram_pins|sram-pins|^SRAM PINS (PASS|FAIL)"
   "word_index|word-index-check|^WORD INDEX (PASS|FAIL)"
   "word_index_proof|word-index-proof|^WORD INDEX PROOF (PASS|FAIL)"
   "footprint|footprint-check|^FOOTPRINT (PASS|FAIL)"

@@ -114,5 +114,21 @@ if {![regexp -line {^(\S+/clk)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $perio
 }
 puts $table "$view\t$corner\t$period\tall\tclock_period\tperiod\t$slack\t$pin\t$pin\t$spef"
 close $table
+
+# EVERY SRAM INPUT PIN
+# Worst setup and hold slack at each address, enable and write data pin, for the run records of pin repairs.
+set pin_table [open $stem.pins.tsv.new w]
+puts $pin_table "view\tcorner\tperiod_ps\tpin\tsetup_ps\thold_ps"
+foreach sram $srams {
+  foreach pin [get_pins [get_full_name $sram]/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    puts $pin_table [format "%s\t%s\t%s\t%s\t%.1f\t%.1f" $view $corner $period [get_full_name $pin] \
+      [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+}
+close $pin_table
+file rename -force $stem.pins.tsv.new $stem.pins.tsv
 file rename -force $stem.tsv.new $stem.tsv
-puts "wrote $stem.tsv and $stem.rpt"
+puts "wrote $stem.tsv, $stem.pins.tsv and $stem.rpt"
