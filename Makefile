@@ -282,9 +282,11 @@ $(VIEW_LIBS): $(VIEW_DIR)/$(TOP).%.lib: $(VIEW_DIR)/$(TOP).%.spef
 # The SDC sessions run in OpenROAD from the final DEF, so that the port budgets count from the register that
 # sign-off's timing chooses at each corner.
 $(VIEW_FUNC_SDCS): $(VIEW_DIR)/$(TOP).func_%.sdc: $(VIEW_DIR)/$(TOP).$$(subst .,,$$(suffix $$*)).spef
-	BUILD_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) FUNC_SDC=$(SDC) VIEW=constraints CORE_PERIOD=$(basename $*) \
-	  VIEW_CORNER=$(subst .,,$(suffix $*)) VIEW_SPEF=$< SHIFT_SDC=$(SHIFT_SDC) \
-	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/constraints_$*.log
+	for mode in shift func; do \
+	  BUILD_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) FUNC_SDC=$(SDC) VIEW=constraints VIEW_MODE=$$mode \
+	    CORE_PERIOD=$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) VIEW_SPEF=$< SHIFT_SDC=$(SHIFT_SDC) \
+	    openroad -exit -no_init -threads $(THREADS) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/constraints_$${mode}_$*.log; \
+	done
 	@test -s $@ && test -s $(VIEW_DIR)/$(TOP).shift_$*.sdc
 
 $(VIEW_ABSTRACT): $(VIEW_DIR)/$(TOP).lef ;

@@ -4,8 +4,8 @@ source $flow_dir/procs.tcl
 set_thread_count $threads
 set reports [stage_dir views]
 
-# Each session writes one view set: VIEW=abstract gives the LEF and netlist, VIEW=constraints the SDC of both
-# modes at the period in CORE_PERIOD for the corner in VIEW_CORNER, and VIEW=slow, typical or fast the Liberty
+# Each session writes one view set: VIEW=abstract gives the LEF and netlist, VIEW=constraints the SDC of the mode
+# in VIEW_MODE at the period in CORE_PERIOD for the corner in VIEW_CORNER, and VIEW=slow, typical or fast the Liberty
 # model of that corner.
 # With several corners in one session the fast model took the slow clock-to-output, which hides hold misses at
 # the top.
@@ -46,21 +46,22 @@ if {$view eq "abstract"} {
     write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $reports/$design.v
 } elseif {$view eq "constraints"} {
     # CONSTRAINTS
-    # Each mode's SDC is written as read on this layout, so its port delays name their reference pins. These are
-    # chosen near the mean clock arrival of the corner, so the corner's parasitics are read first. The first
-    # set_mode takes over the default mode and drops what the shift SDC set there.
+    # The mode's SDC is written as read on this layout, so its port delays name their reference pins. These are
+    # chosen near the mean clock arrival of the corner, so the corner's parasitics are read first.
     # The session runs in OpenSTA, as sign-off's timing does. On the release 2.3 layout the router's timer chose
     # another register near the mean than sign-off at TT and FF, and the views then read func setup at TT 1.24 ps
-    # better than sign-off.
+    # better than sign-off. OpenSTA keeps a port's input delay with a reference pin across modes, so each mode
+    # has a session of its own.
     set period $::env(CORE_PERIOD)
+    set mode $::env(VIEW_MODE)
+    set mode_sdcs [list func $func_sdc shift [setting_from_env SHIFT_SDC $root_dir/constraints/shift.sdc]]
+    if {![dict exists $mode_sdcs $mode]} {
+        error "VIEW_MODE is $mode, not func or shift"
+    }
     read_spef $::env(VIEW_SPEF)
-    read_sdc_strict [setting_from_env SHIFT_SDC $root_dir/constraints/shift.sdc]
+    read_sdc_strict [dict get $mode_sdcs $mode]
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $reports/$design.shift_$period.$corner.sdc
-    set_mode func
-    read_sdc_strict $func_sdc
-    set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $reports/$design.func_$period.$corner.sdc
+    write_sdc -no_timestamp $reports/$design.${mode}_$period.$corner.sdc
 } else {
     # CONSTRAINTS
     # The model counts the driving cell of the clock port into every arc (25 ps), so the top would read hold from
