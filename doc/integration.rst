@@ -4,7 +4,8 @@ Hawthorn-NSE integration notes
 Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, of 210.384 x 151.200 um, placed three times in the SoC, once per radio.
 Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock, the supply grid and the reset sequence given here.
 Ports, packet formats and the reset sequence are defined in the interface document.
-Figures below come from the sign-off runs of ``record_30362ad`` (release 2.1) and the project's own checks on the same layout (``runs/record_30362ad.rst``), and those of the views, the hand-off timing and the SRAM paths from run ``record_c5c4d42`` (release 2.2, the same layout, ``runs/record_c5c4d42.rst``).
+Release 2.3 is the layout of releases 2.1 and 2.2 with 14 buffers added on SRAM write data nets by an ECO (section SRAM pin transitions), and its views are the ones handed off.
+Figures below come from run ``record_11b134d`` (release 2.3: the sign-off runs of the ECO layout at both grades and the project's own checks on it, ``runs/record_11b134d.rst``) where they name it, and otherwise from run ``record_30362ad`` (release 2.1, ``runs/record_30362ad.rst``), whose clock tree, grid and placement the ECO keeps.
 
 Speed grades
 ------------
@@ -20,13 +21,16 @@ Its function, cycles and port budgets are unchanged. The clock insertion delay i
 
 Release 2.2 has the layout, netlist, LEF and GDS of release 2.1. Its SPEF is sign-off's own extraction, its timing models are written with it, and each corner has its own SDC, so the parent reads release 2.2's views in place of release 2.1's (section Timing the views).
 
+Release 2.3 adds 14 BUFx3 cells in the pin channel of the output SRAMs and routes 28 nets again, so its GDS, netlist, SPEF, timing models and SDC differ from release 2.2's. It is signed off at both grades under ``signoff/hawthorn_nse_eco.toml`` and ``signoff/hawthorn_nse_1200_eco.toml``, with the same limits. Its LEF, pins, outline and clock tree are those of release 2.2, so a parent built for release 2.2 takes release 2.3 with its new views.
+
 For the parent, the change of release 2.0 from release 1.1 is in the supply grid: the M8 straps of each net are 10 um apart in place of 20, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds stand at rail ends inside the block.
 The M9 straps and the bump feed points are those of release 1.0, so a parent's bump plan serves every release.
 
 Views
 -----
 
-``make handoff`` builds every view from the checkout and collects them, with a checksum list, in ``build/hawthorn_nse/handoff/``.
+``make handoff`` builds every view of the release 2.3 layout from the checkout and collects them, with a checksum list, in ``build/hawthorn_nse_eco/handoff/``.
+``make handoff RELEASE=2.2`` builds those of the frozen 2.1 layout in ``build/hawthorn_nse/handoff/``.
 None of them is committed.
 
 .. list-table::
@@ -52,7 +56,7 @@ None of them is committed.
      - sign-off's own extraction of the final layout (``make extraction``), with its date line left empty. The PDK has one set of extraction rules, so the three files are the same.
    * - constraints
      - ``hawthorn_nse.func_943.slow.sdc``, ``.shift_943.slow.sdc`` and so on, twelve files
-     - each mode's constraints at each grade's period for each corner, as read on the final layout with that corner's cells and parasitics, one session a corner and period
+     - each mode's constraints at each grade's period for each corner, as read on the final layout with that corner's cells and parasitics, one OpenROAD session a mode, corner and period, so that the port budgets count from the register near the mean clock arrival that sign-off's timing chooses
    * - placement script
      - ``flow/bitslice.tcl`` and ``hawthorn_nse.sites.tsv``
      - the script places the scripted registers and writes their sites
@@ -70,7 +74,7 @@ The LEF, Liberty and hand-off timing scripts run in ``make signoff``. The LEF an
 Timing the views
 ~~~~~~~~~~~~~~~~
 
-A parent that times the block from the hand-off views alone gets the figures below, beside sign-off's (run ``record_c5c4d42``, ``make views-timing``).
+A parent that times the block from the hand-off views alone gets the figures below, beside sign-off's (run ``record_11b134d``, ``make views-timing``).
 
 .. list-table:: Worst slack, views against sign-off (ps)
    :header-rows: 1
@@ -84,12 +88,12 @@ A parent that times the block from the hand-off views alone gets the figures bel
      - +28.48 (+28.48)
      - +33.76 (+33.76)
    * - func, TT
-     - +243.02 (+244.32)
-     - +133.02 (+134.32)
+     - +243.83 (+243.83)
+     - +133.83 (+133.83)
      - +22.87 (+22.87)
    * - func, FF
-     - +294.95 (+295.68)
-     - +184.95 (+185.68)
+     - +295.13 (+295.13)
+     - +185.13 (+185.13)
      - +10.50 (+10.50)
    * - shift, SS
      - +879.86 (+879.86)
@@ -104,8 +108,8 @@ A parent that times the block from the hand-off views alone gets the figures bel
      - +800.63 (+800.63)
      - +10.50 (+10.50)
 
-Hold is the same at both periods.
-Every figure equals sign-off's except func setup at TT and FF, where the views read 1.30 and 0.73 ps worse. The worst path there starts at ``m_axis_tready``, and the SDC of the views counts the port budgets from another register near the mean clock arrival than sign-off takes at that corner.
+Hold is the same at both periods, and every figure equals sign-off's.
+The port budgets of each SDC count from the register nearest the mean clock arrival of its corner. Release 2.2 wrote the SDC with the router's timer, which chose another register than sign-off at TT and FF, and its views read func setup at TT and FF 1.30 and 0.73 ps worse than sign-off. On the release 2.3 layout the same choice read 1.24 ps better at TT, which the check does not allow, so the SDC is now written in OpenROAD, as sign-off's timing reads it (``runs/record_11b134d.rst``).
 Until release 2.1 the hand-off SPEF came from the router's own extraction, which put about 8% more capacitance on the nets and read hold up to 2.6 ps better than sign-off at FF (``runs/views_parasitics.rst``), so release 2.2 hands off sign-off's parasitics.
 
 The PDK's clock gate view gives its falling clock arc a condition on ``ENA`` and ``SE``. With ``scan_en`` held high in shift mode, OpenSTA then passes no clock through the gates and leaves 7,991 endpoints untimed. Sign-off and ``make views-timing`` read a copy of the sequential views without that condition, and a parent that times the block's netlist must do the same.
@@ -198,7 +202,7 @@ The sample bus has no reset and keeps running.
 Power
 -----
 
-Power on the sustained workload of the testbench, at TT (run ``record_30362ad``), is 39.5 mW at 943 ps and 42.3 mW at 833 ps, against 62.4 and 68.2 mW in release 2.0 (run ``record_8619552``).
+Power on the sustained workload of the testbench, at TT (run ``record_11b134d``, release 2.3), is 39.5 mW at 943 ps and 42.3 mW at 833 ps, against 62.4 and 68.2 mW in release 2.0 (run ``record_8619552``). The 14 buffers of release 2.3 add 0.01 mW to the 2.1 figures.
 Of it, 19.1 and 19.2 mW are the SRAMs: their Liberty figures (1.15 and 1.20 mW for all six, now that each macro is clocked only in the cycles that access it) plus the 3 mW each that the requirements set for IR analysis, which does not depend on the clock.
 The clock tree draws 3.6 and 4.1 mW, and leakage 0.86 mW at both rates.
 The logic's share grows with the clock rate, and leakage does not.
@@ -221,7 +225,7 @@ The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (verti
 
 Static drop was analysed with the supply held ideal at the bump sites that the parent is expected to provide.
 Each net has a site every 50 um in both directions, and each site is given as points 4 um apart on the M9 straps under a 16 um pad, 80 points a net in all (``signoff/power_sources.toml``, written by the power grid stage).
-The drop is 1.03% on VDD and 1.53% on VSS at 943 ps, and 1.16% and 1.71% at 833 ps, against the 3% limit (1.32% and 1.51%, and 1.48% and 1.68%, in release 2.0).
+The drop is 1.03% on VDD and 1.53% on VSS at 943 ps, and 1.16% and 1.70% at 833 ps, against the 3% limit (run ``record_11b134d``; 1.32% and 1.51%, and 1.48% and 1.68%, in release 2.0).
 
 That limit is the block's own share.
 The parent's grid and bumps drop further before they reach the M9 straps, and the two add.
@@ -248,12 +252,12 @@ Power and drop rest on 3 mW for each SRAM.
 
 ``make sram-paths`` estimates these paths at the corners.
 It scales the macro's clock-to-output, setup, hold and minimum period by the PDK's own ratio of cell delay between the corner and TT, read from BUFx2, INVx2 and SDFHx1 of each threshold voltage at the slews and loads measured at the SRAM pins of the routed layout.
-The ratios span 1.216 to 1.584 at SS and 0.651 to 0.834 at FF.
+On the release 2.3 layout the ratios span 1.241 to 1.583 at SS and 0.681 to 0.828 at FF (1.216 to 1.584 and 0.651 to 0.834 on the 2.1 layout, whose write data pins were slower).
 Each check takes the end of the span that makes it worse: the largest ratio for the late clock-to-output, setup and hold, and the smallest for the early clock-to-output.
 The derived views are made in the build folder and are never handed off.
 Every path into and out of each SRAM is then timed at SS and FF at both periods on sign-off's parasitics, with the scaled view and with the typical one, and the check fails on a negative slack under either.
 
-.. list-table:: Worst SRAM paths, estimates (run ``record_c5c4d42``, ps)
+.. list-table:: Worst SRAM paths, estimates (run ``record_11b134d``, ps)
    :header-rows: 1
 
    * - check
@@ -261,29 +265,83 @@ Every path into and out of each SRAM is then timed at SS and FF at both periods 
      - typical view
      - path
    * - setup at SS, 943 ps
-     - +183.5
+     - +183.9
      - +326.1
      - ``u_bank0_foreign`` read data into the register file's load register
    * - setup at SS, 833 ps
-     - +73.5
+     - +73.9
      - +216.1
      - the same
    * - hold at SS
-     - +58.3
-     - +90.4
-     - write data into output SRAM ``u_sram0``
+     - +68.7
+     - +100.8
+     - write data into ``u_bank0_own`` (scaled) and ``u_bank1_own`` (typical)
    * - hold at FF
-     - +19.6
+     - +20.0
      - +10.5
      - write data into ``u_bank0_own`` (``wd_in[34]``)
 
 The read path at 833 ps stays positive until the SRAM's access time at SS is about 1.89 times its typical value.
 The worst hold at FF is read with the typical view, whose 50 ps hold requirement is larger than the scaled one, and stays positive up to a requirement of about 59.5 ps.
 The address, enable and write data figures of the typical view equal sign-off's.
+On the 2.1 layout the worst hold at SS was +58.3 and +90.4 ps, into output SRAM ``u_sram0``'s ``wd_in[16]``, which release 2.3 buffers.
+Every SRAM pin's setup and hold slack at each corner, view and period is written beside the path tables (``*.pins.tsv``).
 
-At SS, five write data pins of each output SRAM (``wd_in[2]``, ``[3]``, ``[10]``, ``[11]`` and ``[13]``) see an input slew of 239 to 260 ps, and up to 229 ps at TT, against the 227 ps at which the SRAM view's tables end and its default maximum transition (a timing session on the build of run ``record_39f30a0`` with sign-off's parasitics, outside the make targets, and ``build/hawthorn_nse/sram_paths/sram_pins.tsv`` of ``make sram-paths`` at TT).
-Sign-off's slew check does not report the SRAM's input pins, and its worst slew at SS is 239 ps against 320 ps.
-The setup and hold tables of those pins do not change with slew, so the figures above hold, but the macro is not characterized at that slew.
+SRAM pin transitions
+--------------------
+
+The SRAM view's tables, and its default maximum transition, end at 227 ps, and the view puts no transition limit on its input pins.
+The timer applies a library's default maximum transition to output pins only, so neither the flow's repair nor sign-off's slew check holds an SRAM input to that range.
+``make sram-pins`` (``scripts/sram_pin_check.tcl`` and ``scripts/sram_pin_check.py``) covers it on sign-off's extraction of the layout, one timing session for each of SS, TT and FF.
+It reports every pin of the six SRAMs with the driver of its net: each input's transition (address, enables, write data and clock), the worse of rise and fall and of the early and late reading, and each output's load.
+The limits are read from the SRAM view: the top of every transition axis that reads an input, never above the default maximum transition (227 ps for every input), and the top of an output's load axis, never above its maximum capacitance (500 fF).
+The check fails on a pin over its limit, and when a corner, an SRAM or a pin is missing from its tables. It runs in ``make signoff``.
+
+In the layout of releases 2.1 and 2.2 it fails on ten pins, ``wd_in[2]``, ``[3]``, ``[10]``, ``[11]`` and ``[13]`` of both output SRAMs, at 239 to 260 ps at SS and up to 229 ps at TT.
+Those write data nets run from an inverter beside their register, which stands in lane 0's part of the datapath band, to both output SRAMs in the south-east corner, 158 to 201 um of wire each.
+Release 2.3 puts a BUFx3 on each of the 14 write data nets that were above 85% of the limit at SS, in the pin channel between the two output SRAMs, so that the long wire ends at the buffer's input and the buffer drives both SRAM pins across the channel (``runs/eco_sram_slew.rst``).
+
+.. list-table:: Worst SRAM pin of each kind, release 2.3 (run ``record_11b134d``, ``make sram-pins``)
+   :header-rows: 1
+
+   * - pins
+     - SS
+     - TT
+     - FF
+     - limit
+   * - address (``addr_in``)
+     - 80.4 ps
+     - 50.2 ps
+     - 34.4 ps
+     - 227 ps
+   * - enables (``ce_in``, ``we_in``)
+     - 95.7 ps
+     - 60.1 ps
+     - 41.6 ps
+     - 227 ps
+   * - clock (``clk``, behind each SRAM's clock gate)
+     - 53.1 ps
+     - 35.8 ps
+     - 26.8 ps
+     - 227 ps
+   * - write data of the feedback SRAMs
+     - 180.9 ps
+     - 138.2 ps
+     - 126.7 ps
+     - 227 ps
+   * - write data of the output SRAMs
+     - 191.4 ps (259.5 in release 2.2)
+     - 154.0 ps (229.0)
+     - 140.7 ps (214.9)
+     - 227 ps
+   * - load on read data (``rd_out``)
+     - 15.3 fF
+     - 15.4 fF
+     - 15.4 fF
+     - 500 fF
+
+The buffered pins read 54 ps at SS. The worst write data pin of the output SRAMs is now ``wd_in[6]``, which was below 85% of the limit and was left as it was.
+
 
 Not checked
 -----------

@@ -56,3 +56,16 @@ record_c5c4d42,c5c4d42,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"release
 record_c5c4d42_1200,c5c4d42,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; 42.27 mW; runs/record_c5c4d42.rst"
 release_c5c4d42,c5c4d42,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse.toml --release on the build of record_c5c4d42: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.2 at 943 ps; runs/record_c5c4d42.rst"
 release_c5c4d42_1200,c5c4d42,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.2 at 833 ps; runs/record_c5c4d42.rst"
+eco_sram_slew_try1,working tree (before 0d0bcfb),eco,0.020660,0.000,0.013110,,0,,,"first SRAM slew ECO: 13 nets above 90% of 227 ps at SS buffered, only the pins over the threshold, so wd_in[1] was split between two drivers; its check after routing (router's extraction) found wd_in[18] at 206.5 ps over 204.3 and stopped; WNS and hold are the router's extraction at 833 ps; not kept; runs/eco_sram_slew.rst"
+sram_pins_2.1,0d0bcfb,check,,,,,,7708.8,44962,"make sram-pins RELEASE=2.2 on the 2.1 layout (DEF 8c649714...1d054): SRAM PINS FAIL, 12 faults, wd_in[2,3,10,11,13] of both output SRAMs at 239.3 to 259.5 ps at SS and wd_in[10,13] of u_sram1 at 229.0 and 227.9 ps at TT; runs/eco_sram_slew.rst"
+record_0d0bcfb_frozen,0d0bcfb,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"make signoff SIGNOFF_FLAGS=--record from a clean clone, the frozen 2.1 layout under hawthorn_nse: SIGNOFF PASS, 29 checks; DEF and GDS digests equal to record_30362ad; figures of record_c5c4d42; runs/record_11b134d.rst"
+record_0d0bcfb_frozen_1200,0d0bcfb,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; runs/record_11b134d.rst"
+record_0d0bcfb,0d0bcfb,signoff,0.138482,0.000,0.010504,0,0,7710.0,44976,"release 2.3, the ECO layout under hawthorn_nse-eco (943 ps) in the same run: SIGNOFF PASS, 30 checks, frozen 7 of 7, goals 9 of 9 (14 cells added, 28 nets rerouted, 0 moved or removed); 39.55 mW; worst SRAM input 191.4 ps at SS; DEF c919762a...bd993; runs/record_11b134d.rst"
+record_0d0bcfb_1200,0d0bcfb,signoff,0.028482,0.000,0.010504,0,0,7710.0,44976,"the ECO layout under hawthorn_nse_1200-eco (833 ps): SIGNOFF PASS, 30 checks, frozen 7 of 7, goals 9 of 9; 42.28 mW; runs/record_11b134d.rst"
+views_timing_0d0bcfb,0d0bcfb,views,0.245070,,0.010504,,,7710.0,44976,"make views-timing in record_0d0bcfb on the ECO layout's hand-off: VIEWS FAIL, func setup at TT read 1.24 ps better than sign-off at 943 and 833 ps (the views' SDC named another register near the mean clock arrival); fixed in 0ccfc3f and 11b134d; WNS is the views' TT figure at 943 ps; runs/record_11b134d.rst"
+release_0d0bcfb,0d0bcfb,signoff,0.138482,0.000,0.010504,0,0,7710.0,44976,"signoff run signoff/hawthorn_nse_eco.toml --release on the build of record_0d0bcfb: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 9 of 9, record 17 of 17, nothing pending; release 2.3 at 943 ps; runs/record_11b134d.rst"
+release_0d0bcfb_1200,0d0bcfb,signoff,0.028482,0.000,0.010504,0,0,7710.0,44976,"signoff run signoff/hawthorn_nse_1200_eco.toml --release on the same build: SIGNOFF PASS, 31 checks, frozen 7 of 7, goals 9 of 9, record 17 of 17, nothing pending; release 2.3 at 833 ps; runs/record_11b134d.rst"
+record_11b134d_frozen,11b134d,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"make signoff SIGNOFF_FLAGS=--record from a clean clone of 11b134d (152 min), the frozen 2.1 layout under hawthorn_nse: SIGNOFF PASS, 29 checks; digests equal to record_30362ad; runs/record_11b134d.rst"
+record_11b134d_frozen_1200,11b134d,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same layout under hawthorn_nse_1200: SIGNOFF PASS, 29 checks; runs/record_11b134d.rst"
+record_11b134d,11b134d,signoff,0.138482,0.000,0.010504,0,0,7710.0,44976,"release 2.3, the ECO layout under hawthorn_nse-eco in the same run: SIGNOFF PASS, 30 checks, frozen 7 of 7, goals 9 of 9; figures and DEF c919762a...bd993 equal to record_0d0bcfb; every own check passes, views timing 24 of 24 equal to sign-off; runs/record_11b134d.rst"
+record_11b134d_1200,11b134d,signoff,0.028482,0.000,0.010504,0,0,7710.0,44976,"the ECO layout under hawthorn_nse_1200-eco: SIGNOFF PASS, 30 checks, frozen 7 of 7, goals 9 of 9; runs/record_11b134d.rst"

@@ -16,19 +16,19 @@ hawthorn_nse,timed_endpoints,45956
 hawthorn_nse,wire_length_um,479028
 hawthorn_nse-eco,bench_channel_cycles,92821
 hawthorn_nse-eco,bench_tone_cycles,369
-hawthorn_nse-eco,cell_area_um2,7964
+hawthorn_nse-eco,cell_area_um2,7710.01
 hawthorn_nse-eco,core_area_um2,30901.2
 hawthorn_nse-eco,die_area_um2,31810.1
 hawthorn_nse-eco,excepted_endpoints,4
 hawthorn_nse-eco,exceptions,6
-hawthorn_nse-eco,hold_slack_ns,0.008763
+hawthorn_nse-eco,hold_slack_ns,0.010504
 hawthorn_nse-eco,max_delays_ns,0.943
 hawthorn_nse-eco,period_ns,0.943
-hawthorn_nse-eco,power_mw,61.8932
-hawthorn_nse-eco,setup_slack_ns,0.034339
-hawthorn_nse-eco,synth_cells,41354
-hawthorn_nse-eco,timed_endpoints,46200
-hawthorn_nse-eco,wire_length_um,491875
+hawthorn_nse-eco,power_mw,39.5485
+hawthorn_nse-eco,setup_slack_ns,0.138482
+hawthorn_nse-eco,synth_cells,34233
+hawthorn_nse-eco,timed_endpoints,45956
+hawthorn_nse-eco,wire_length_um,479166
 hawthorn_nse_1200,bench_channel_cycles,92821
 hawthorn_nse_1200,bench_tone_cycles,369
 hawthorn_nse_1200,cell_area_um2,7708.78
@@ -44,3 +44,18 @@ hawthorn_nse_1200,setup_slack_ns,0.028482
 hawthorn_nse_1200,synth_cells,34233
 hawthorn_nse_1200,timed_endpoints,45956
 hawthorn_nse_1200,wire_length_um,479028
+hawthorn_nse_1200-eco,bench_channel_cycles,92821
+hawthorn_nse_1200-eco,bench_tone_cycles,369
+hawthorn_nse_1200-eco,cell_area_um2,7710.01
+hawthorn_nse_1200-eco,core_area_um2,30901.2
+hawthorn_nse_1200-eco,die_area_um2,31810.1
+hawthorn_nse_1200-eco,excepted_endpoints,4
+hawthorn_nse_1200-eco,exceptions,6
+hawthorn_nse_1200-eco,hold_slack_ns,0.010504
+hawthorn_nse_1200-eco,max_delays_ns,0.833
+hawthorn_nse_1200-eco,period_ns,0.833
+hawthorn_nse_1200-eco,power_mw,42.2803
+hawthorn_nse_1200-eco,setup_slack_ns,0.028482
+hawthorn_nse_1200-eco,synth_cells,34233
+hawthorn_nse_1200-eco,timed_endpoints,45956
+hawthorn_nse_1200-eco,wire_length_um,479166
