@@ -16,7 +16,7 @@ The ECO (`flow/eco_sram_slew.tcl`, `make eco-layout`) reads the rebuilt 2.1 data
 No cell moved, was removed or was resized, and the clock tree, pins and outline are kept; sign-off's `frozen` check holds this against the 2.1 final DEF.
 The worst SRAM input is now 191.4 ps at SS (`make sram-pins`, which fails on the 2.1 layout), and every touched pin gained 10 to 15 ps of hold at FF.
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 11b134d rebuilt the 2.1 layout with its digests, built the ECO layout, and gave SIGNOFF PASS on `hawthorn_nse`, `hawthorn_nse_1200`, `hawthorn_nse-eco` and `hawthorn_nse_1200-eco`, with every own check passing on the ECO layout (run `record_11b134d`).
-`signoff run signoff/hawthorn_nse_eco.toml --release` and `signoff run signoff/hawthorn_nse_1200_eco.toml --release` on the build of that run's predecessor (below) gave SIGNOFF PASS with 31 checks passed, frozen 7 of 7, the goals check 9 of 9 with the ECO's counts, the record check 17 of 17, and nothing pending (runs `release_0d0bcfb` and `release_0d0bcfb_1200`); signoff/pending is empty.
+`signoff run signoff/hawthorn_nse_eco.toml --release` and `signoff run signoff/hawthorn_nse_1200_eco.toml --release` on the build of the first record run (`record_0d0bcfb`, below) gave SIGNOFF PASS with 31 checks passed, frozen 7 of 7, the goals check 9 of 9 with the ECO's counts, the record check 17 of 17, and nothing pending (runs `release_0d0bcfb` and `release_0d0bcfb_1200`); signoff/pending is empty.
 A first record run of the ECO commit (0d0bcfb) gave the same four verdicts, but its hand-off timing check failed: the views' SDC counted the port budgets from another register near the mean clock arrival than sign-off at TT, and read func setup 1.24 ps better than sign-off. Since 11b134d the SDC of each corner is written by OpenROAD, as sign-off's timing reads it.
 The cause, the fix and the figures before and after are in [runs/eco_sram_slew.rst](runs/eco_sram_slew.rst), and the runs in [runs/record_11b134d.rst](runs/record_11b134d.rst).
 
