@@ -84,7 +84,7 @@ An output marked "none" is a data output with no reset, and its value then has n
      - out
      - south
      - ``clk``
-     - none
+     - 0
      - 1 on the status beat, 0 on result beats
    * - ``m_axis_tvalid``
      - 1
@@ -98,7 +98,7 @@ An output marked "none" is a data output with no reset, and its value then has n
      - out
      - south
      - ``clk``
-     - none
+     - 0
      - 1 on the last beat of a result packet
    * - ``m_axis_tready``
      - 1
@@ -196,8 +196,7 @@ Ingest (``s_axis``)
 The block guarantees the following:
 
 - ``s_axis_tready`` comes from a register, so it cannot depend on ``s_axis_tvalid`` in the same cycle.
-- ``s_axis_tready`` can be high while no beat is offered.
-- ``s_axis_tready`` is low while the ingest writes the zero fill of a tone with absent vectors, while the next feedback bank is still owned by the solver, and in reset (see Reset).
+- ``s_axis_tready`` is high except while the ingest writes the zero fill of a tone with absent vectors, while the next feedback bank is still owned by the solver, and in reset (see Reset). It falls two cycles after the beat that starts such a wait, so up to two further beats are taken and held until the wait ends.
 - A transferred beat is lost only by a reset.
 
 The source must do the following:
@@ -220,7 +219,7 @@ The block guarantees the following:
 - ``m_axis_tvalid`` can be low between beats of a packet.
 
 The sink may hold ``m_axis_tready`` low for any number of cycles.
-Back-pressure fills the 64-tone output buffer and stops the solver, and once the open feedback bank has filled as well, ``s_axis_tready`` stays low.
+Back-pressure fills the 64-tone output buffer and stops the solver, and once the open feedback bank has filled as well, the ingest waits for the solver, after up to two further beats (see Ingest).
 The flow resumes without loss once the sink takes beats again.
 The sink must treat a beat with ``m_axis_tuser`` = 1 as the start of a new packet and drop any packet that it holds in part.
 
@@ -448,7 +447,7 @@ The workload run of the testbench sends full tones with ``m_axis_tready`` held h
      - largest interval in cycles between the transfers of the last beats of two successive tones, taken for each tone from the second on
      - 384
    * - ``FIGURE channel_cycles N``
-     - cycles from the transfer of the first ingest beat to the transfer of the last output beat of a 250-tone channel
+     - cycles from the transfer of tone 1's header beat to the transfer of the last output beat of a 250-tone channel
      - 106,044 (100 us)
 
 The sign-off goals ``bench_tone_cycles`` and ``bench_channel_cycles`` take these two figures.
@@ -485,7 +484,7 @@ Edge A is the first rising edge of ``clk`` at which ``rst_n`` is sampled low, an
    * - B+3
      - the logic leaves reset and runs normally in the following cycle
    * - B+4
-     - first edge at which a transfer can complete
+     - first edge at which a transfer can complete, and ``s_axis_tready`` is high in the cycle before it
 
 A reset discards all tones held in the block, solved or not, and returns the configuration to its reset values.
 A tone whose packet has not fully left on ``m_axis`` by edge A+3 gives no further output, and a packet cut by the reset is not finished.
@@ -495,6 +494,7 @@ A packet cut by the reset cannot be told from a new one at the ingest.
 After each reset the ingest therefore discards beats up to and including the first TLAST, and the source must send one configuration packet with the no-op bit set before its next real packet.
 Where the reset cut a packet and the source finishes it, that packet's TLAST ends the discard, and the no-op packet is then read and has no effect.
 Where the reset fell between packets, the discard takes the no-op packet itself.
+A packet whose first beat the source holds through the reset is discarded in the same way, and the no-op after it is read, so the source sends that packet again.
 In both cases the first real packet after the no-op is read as a packet, and the configuration stays at its reset values until the source sends a new one.
 
 Scan
@@ -518,11 +518,11 @@ The table lists each place where two requests can meet on one address or resourc
    * - requests that meet
      - outcome
    * - Ingest of the next tone against a feedback bank that the solver still owns
-     - The ingest waits with ``s_axis_tready`` low until the solver releases the bank. No beat is lost.
+     - After up to two further beats, the ingest waits with ``s_axis_tready`` low until the solver releases the bank (see Ingest). No beat is lost.
    * - Ingest write against solver read of the feedback SRAMs
      - They cannot meet. The ingest writes only the open bank, and the solver reads only a closed bank that it owns.
    * - Next beat against the zero fill of a tone with absent vectors
-     - The zero fill goes first and ``s_axis_tready`` is low while it runs.
+     - The zero fill goes first. After up to two further beats, ``s_axis_tready`` is low while it runs (see Ingest).
    * - Configuration packet against an open bank that holds tones
      - The bank closes first, and the new configuration starts with the next bank. A no-op packet closes nothing.
    * - Solver write against stream read on one output SRAM in one cycle
