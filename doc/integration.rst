@@ -195,6 +195,7 @@ Reset
 
 ``rst_n`` is active low and synchronous, and the parent holds it low for at least 4 cycles of a running clock.
 ``s_axis_tready`` and ``m_axis_tvalid`` stay low from the third edge after ``rst_n`` is first sampled low to the third edge after it is sampled high again, and the first transfer can complete at the fourth.
+The logic behind both streams takes its reset values one edge later, from the fourth edge after ``rst_n`` is sampled low to the third after it is sampled high, so a beat transferred at the third edge still reaches logic that is running.
 After every reset the ingest discards beats up to and including the first TLAST, so the source of ``s_axis`` sends one configuration packet with the no-op bit (bit 63) set before its next real packet.
 Every output packet starts with a status beat marked by ``m_axis_tuser`` = 1, and the sink starts a new packet there, dropping any packet cut by the reset.
 The sample bus has no reset and keeps running.

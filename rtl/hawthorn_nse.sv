@@ -30,11 +30,14 @@ module hawthorn_nse #(
 );
 
   // RESET TREE
-  // One register stage after the synchronizer, so every unit enters reset
-  // on the third edge after rst_n is sampled low and leaves it on the third
-  // edge after rst_n is sampled high. The copies share the fan-out and must
-  // not be merged by synthesis.
+  // Two register stages after the synchronizer. The units take reset from the
+  // second, on the fourth edge after rst_n is sampled low until the third
+  // after it is sampled high. The stream handshake registers clear from the
+  // first stage, one edge earlier at both ends, so no transfer completes at
+  // an edge at which the logic behind its port takes its reset values. The
+  // copies share the fan-out and must not be merged by synthesis.
   logic reset_sync;
+  logic port_reset;
   logic ingest_reset;
   logic feedback_reset;
   logic solver_reset;
@@ -48,11 +51,15 @@ module hawthorn_nse #(
   );
 
   always_ff @(posedge clk) begin
-    ingest_reset <= reset_sync;
-    feedback_reset <= reset_sync;
-    solver_reset <= reset_sync;
-    output_buffer_reset <= reset_sync;
-    output_stream_reset <= reset_sync;
+    port_reset <= reset_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    ingest_reset <= port_reset;
+    feedback_reset <= port_reset;
+    solver_reset <= port_reset;
+    output_buffer_reset <= port_reset;
+    output_stream_reset <= port_reset;
   end
 
   // INGEST
@@ -77,6 +84,7 @@ module hawthorn_nse #(
   nse_ingest u_ingest (
     .clk                 (clk),
     .rst                 (ingest_reset),
+    .port_rst            (port_reset),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tuser        (s_axis_tuser),
     .s_axis_tvalid       (s_axis_tvalid),
@@ -216,6 +224,7 @@ module hawthorn_nse #(
   nse_output_stream u_output_stream (
     .clk           (clk),
     .rst           (output_stream_reset),
+    .port_rst      (port_reset),
     .beat_request  (beat_request),
     .beat_accept   (beat_accept),
     .beat_valid    (beat_valid),
@@ -235,6 +244,14 @@ module hawthorn_nse #(
     .sample_in  (sample_bus_in),
     .sample_out (sample_bus_out)
   );
+
+  // CHECKS
+  // A transfer on either stream must complete at an edge at which the unit behind the port runs normally.
+  ingest_transfer_outside_reset: assert property (@(posedge clk)
+    s_axis_tvalid && s_axis_tready |-> !ingest_reset);
+
+  output_transfer_outside_reset: assert property (@(posedge clk)
+    m_axis_tvalid && m_axis_tready |-> !output_stream_reset);
 
   // SCAN
   // scan_in is left open and scan_out tied low until the chains are stitched after placement

@@ -2,6 +2,7 @@
 module nse_ingest (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,   // one edge ahead of rst
 
   // stream slave
   input  logic [127:0] s_axis_tdata,
@@ -258,7 +259,7 @@ module nse_ingest (
   assign ready_next = ~zero_fill_next & ~bank_wait_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= ready_next;

@@ -2,6 +2,7 @@
 module nse_output_stream (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,   // one edge ahead of rst
 
   // beats from the output buffer
   output logic         beat_request,
@@ -96,7 +97,7 @@ module nse_output_stream (
 
   // PORT REGISTERS
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
