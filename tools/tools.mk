@@ -202,3 +202,40 @@ word-index-check: design.json $(RTL_FILES) $(WORD_INDEX_BENCH) tb/fakeram_256x12
 	    | tee $(WORD_INDEX_DIR)/result.txt; \
 	  exit 1; \
 	fi
+
+# RESET HANDSHAKE CHECK
+# tests/reset_handshake_tb.sv on the RTL, whose assertions fail a transfer on either stream at an edge at which the
+# unit behind the port takes its reset values. The bench cannot see those assertions, so the simulator's exit status
+# decides together with the bench's closing line. RESET_HANDSHAKE_RTL_PATCH is applied to a copy of the RTL first
+# (tests/cases/reset_handshake/shared_reset.patch, the reset tree of release 2.3, for example).
+RESET_HANDSHAKE_DIR := build/reset_handshake
+RESET_HANDSHAKE_RTL_PATCH ?=
+
+.PHONY: reset-handshake
+
+reset-handshake: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/reset_handshake_tb.sv \
+  $(RESET_HANDSHAKE_RTL_PATCH)
+	@rm -rf $(RESET_HANDSHAKE_DIR)
+	@mkdir -p $(RESET_HANDSHAKE_DIR)
+	@for file in $(RTL_FILES); do install -D -m 644 $$file $(RESET_HANDSHAKE_DIR)/source/$$file; done
+	@if [[ -n "$(RESET_HANDSHAKE_RTL_PATCH)" ]]; then \
+	  patch -p1 --batch --forward --fuzz=0 -d $(RESET_HANDSHAKE_DIR)/source -i $(abspath $(RESET_HANDSHAKE_RTL_PATCH)) \
+	    > $(RESET_HANDSHAKE_DIR)/patch.log 2>&1 \
+	  || { cat $(RESET_HANDSHAKE_DIR)/patch.log; echo "RESET HANDSHAKE FAIL: $(RESET_HANDSHAKE_RTL_PATCH) does not apply"; exit 1; }; \
+	fi
+	@status=0; \
+	timeout 300 $(SIM) sim $(SIM_OPTIONS) --top reset_handshake_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(addprefix $(RESET_HANDSHAKE_DIR)/source/,$(RTL_FILES)) \
+	  tests/reset_handshake_tb.sv > $(RESET_HANDSHAKE_DIR)/run.log 2>&1 || status=$$?; \
+	failed=$$(grep -c 'ProcAssertFail' $(RESET_HANDSHAKE_DIR)/run.log || true); \
+	grep -A1 'ProcAssertFail' $(RESET_HANDSHAKE_DIR)/run.log | grep -o 'Scope: .*' | sort | uniq -c || true; \
+	source="RTL$(if $(RESET_HANDSHAKE_RTL_PATCH), with $(RESET_HANDSHAKE_RTL_PATCH))"; \
+	closing=$$(grep '^RESET HANDSHAKE PASS' $(RESET_HANDSHAKE_DIR)/run.log | tail -n 1); \
+	if [[ $$status = 0 && $$failed = 0 && -n "$$closing" ]] && ! grep -q -E 'RESET HANDSHAKE FAIL|^ERROR|%Error' $(RESET_HANDSHAKE_DIR)/run.log; then \
+	  echo "$${closing} on the $$source" | tee $(RESET_HANDSHAKE_DIR)/result.txt; \
+	else \
+	  grep -m 3 -E 'RESET HANDSHAKE FAIL|^ERROR|%Error' $(RESET_HANDSHAKE_DIR)/run.log || true; \
+	  echo "RESET HANDSHAKE FAIL: exit $$status, $$failed failed assertions on the $$source" \
+	    | tee $(RESET_HANDSHAKE_DIR)/result.txt; \
+	  exit 1; \
+	fi
