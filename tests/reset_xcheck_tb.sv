@@ -105,7 +105,11 @@ module reset_xcheck_tb;
   longint first_edge_a = -1;
   bit     quiet = 1'b1;      // no beat is offered from rst_n low to edge B+3
 
+  // The handshake as the block samples it at the edge, before its registers update.
+  bit ingest_transfer = 1'b0;
+
   always @(posedge clk) begin
+    ingest_transfer = s_axis_tvalid && s_axis_tready === 1'b1;
     edge_count++;
     if (!rst_n && (edge_a < 0 || edge_b >= 0)) begin
       edge_a = edge_count;
@@ -138,7 +142,8 @@ module reset_xcheck_tb;
   always @(negedge clk) begin
     bit taken;
 
-    taken = s_axis_tvalid && s_axis_tready === 1'b1;
+    taken = ingest_transfer;
+    ingest_transfer = 1'b0;
     if (taken) begin
       void'(beats.pop_front());
       beats_taken++;
