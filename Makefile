@@ -26,22 +26,9 @@ XCHECK_DIR := build/xcheck
 CI_DIR := build/ci
 
 # LAYOUT
-# One layout serves both speed grades. Release 2.3 is the frozen 2.1 layout with the SRAM slew ECO, built in a
-# folder of its own. RELEASE picks the layout that the layout checks, the views, the hand-off and the picture read,
-# and 2.2 is the frozen layout itself.
-RELEASE ?= 2.3
-ECO_BUILD_DIR := build/$(TOP)_eco
-ifeq ($(RELEASE),2.3)
-LAYOUT_DIR := $(ECO_BUILD_DIR)
-LAYOUT_NAME_SUFFIX := -eco
-OWN_DIR := build/signoff/own
-else ifeq ($(RELEASE),2.2)
+# One layout serves both speed grades, and the layout checks, the views, the hand-off and the picture read it.
 LAYOUT_DIR := $(BUILD_DIR)
-LAYOUT_NAME_SUFFIX :=
-OWN_DIR := build/signoff/own_2.2
-else
-$(error RELEASE is 2.3 or 2.2, not $(RELEASE))
-endif
+OWN_DIR := build/signoff/own
 PLACED_CHECK_STAGE := detail_place
 LAYOUT_FINAL_DIR := $(LAYOUT_DIR)/final
 
@@ -82,7 +69,13 @@ equiv-final:
 
 # LAYOUT
 # Each stage reads the database of the one before it (the floorplan reads the netlist) and writes its own.
-LAYOUT_INPUTS := flow/settings.tcl flow/procs.tcl $(SDC) /opt/signoff/sdc.tcl
+SRAM_LAYOUT_VIEW := $(BUILD_DIR)/sram_view/fakeram_256x128.lib
+LAYOUT_INPUTS := flow/settings.tcl flow/procs.tcl $(SDC) /opt/signoff/sdc.tcl $(SRAM_LAYOUT_VIEW)
+
+# The SRAM view that the layout stages read, with a slew limit on its input pins (flow/settings.tcl).
+$(SRAM_LAYOUT_VIEW): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib scripts/sram_layout_view.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_layout_view.py --view $< --fraction 0.85 --out $@
 
 define layout_stage
 $(1): $(BUILD_DIR)/$(1)/$(TOP).odb
@@ -162,35 +155,11 @@ $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 	ln -s ../eco $(FINAL_INPUT)/route
 	ln -s ../pdn $(FINAL_INPUT)/pdn
 	ln -s ../final $(FINAL_INPUT)/final
+	ln -s ../sram_view $(FINAL_INPUT)/sram_view
 	$(call run_flow,flow/final.tcl,$(FINAL_DIR)/final.log,BUILD_DIR=$(FINAL_INPUT))
 	@test -s $@
 
 $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).spef: $(FINAL_DIR)/$(TOP).odb ;
-
-# RELEASE 2.3 SRAM SLEW ECO
-# flow/eco_sram_slew.tcl buffers the SRAM inputs of the frozen final layout whose transition is near the SRAM view's
-# limit, with sign-off's extraction of that layout, and writes the ECO layout to its own build folder. The
-# floorplan, register sites, placed stages and grid of the frozen layout are linked in for the layout checks.
-ECO_FINAL_DIR := $(ECO_BUILD_DIR)/final
-ECO_LINKS := floorplan pdn bitslice scan_stitch detail_place
-FROZEN_SPEFS := $(foreach tag,SS TT FF,$(BUILD_DIR)/extraction/parasitics/$(tag).spef)
-
-.PHONY: eco-layout
-
-eco-layout: $(ECO_FINAL_DIR)/$(TOP).odb
-
-$(ECO_FINAL_DIR)/inputs.sha256: $(FINAL_DIR)/$(TOP).odb $(FROZEN_SPEFS) flow/eco_sram_slew.tcl flow/finish.tcl \
-  $(LAYOUT_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),threads=$(THREADS) period=$(CORE_PERIOD) $(PNR_VERSION))
-
-$(ECO_FINAL_DIR)/$(TOP).odb: $(ECO_FINAL_DIR)/inputs.sha256
-	for stage in $(ECO_LINKS); do ln -sfn ../$(TOP)/$$stage $(ECO_BUILD_DIR)/$$stage; done
-	$(call run_flow,flow/eco_sram_slew.tcl,$(ECO_FINAL_DIR)/eco.log,BUILD_DIR=$(ECO_BUILD_DIR) \
-	  ECO_START=$(FINAL_DIR)/$(TOP).odb ECO_SPEF_SLOW=$(BUILD_DIR)/extraction/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(BUILD_DIR)/extraction/parasitics/FF.spef)
-	@test -s $@
-
-$(addprefix $(ECO_FINAL_DIR)/$(TOP).,def spef v): $(ECO_FINAL_DIR)/$(TOP).odb ;
 
 # GDS
 GDS := $(LAYOUT_FINAL_DIR)/$(TOP).gds
@@ -209,15 +178,14 @@ $(1)/final/$(TOP).gds: $(1)/gds/inputs.sha256
 endef
 
 $(eval $(call gds_rules,$(BUILD_DIR)))
-$(eval $(call gds_rules,$(ECO_BUILD_DIR)))
 
 # EXTRACTION
 # The hand-off parasitics are sign-off's own extraction of the final layout, so that the parent times the block
 # with the parasitics that sign-off timed. The flow's extraction put about 8% more capacitance on the nets, which
 # read setup 7 ps worse and hold up to 2.6 ps better than sign-off (runs/views_parasitics.rst). A run empties its
 # folder, so the stamp stands beside it. ASAP7 has one set of extraction rules, so the three corners' files differ
-# only in their date line, which the copies in the views leave empty. Each layout is extracted under its own
-# configuration at 943 ps, and the ECO reads the frozen layout's extraction.
+# only in their date line, which the copies in the views leave empty. The layout is extracted under the
+# configuration at 943 ps.
 EXTRACT_DIR := $(LAYOUT_DIR)/extraction
 EXTRACT_TAGS := slow=SS typical=TT fast=FF
 EXTRACT_SPEFS := $(foreach tag,SS TT FF,$(EXTRACT_DIR)/parasitics/$(tag).spef)
@@ -241,7 +209,6 @@ $(foreach tag,SS TT FF,$(1)/extraction/parasitics/$(tag).spef) &: $(1)/extractio
 endef
 
 $(eval $(call extraction_rules,$(BUILD_DIR),signoff/$(TOP).toml))
-$(eval $(call extraction_rules,$(ECO_BUILD_DIR),signoff/$(TOP)_eco.toml))
 
 # HAND-OFF VIEWS
 # One session a view: the abstract gives the LEF and netlist, each corner its Liberty, timed with the copy of
@@ -453,8 +420,7 @@ pin-table: $(LAYOUT_FINAL_DIR)/$(TOP).def
 # The hand-off netlist, SPEF and SDC timed alone with the kit's cell views, one session for each corner, mode and
 # period, against the slack of both sign-off runs of the same build.
 VIEWS_TIMING_DIR := $(CHECK_DIR)/views_timing
-SIGNOFF_REPORTS := 943=build/signoff/$(TOP)$(LAYOUT_NAME_SUFFIX)/report.json \
-  833=build/signoff/$(TOP)_1200$(LAYOUT_NAME_SUFFIX)/report.json
+SIGNOFF_REPORTS := 943=build/signoff/$(TOP)/report.json 833=build/signoff/$(TOP)_1200/report.json
 
 .PHONY: views-timing
 
@@ -473,7 +439,7 @@ SRAM_DIR := $(LAYOUT_DIR)/sram_paths
 SRAM_LIBERTY_DIR := $(SRAM_DIR)/liberty
 SRAM_KIT_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_PERIODS := 943 833
-SRAM_SIGNOFF := 943=build/signoff/$(TOP)$(LAYOUT_NAME_SUFFIX) 833=build/signoff/$(TOP)_1200$(LAYOUT_NAME_SUFFIX)
+SRAM_SIGNOFF := 943=build/signoff/$(TOP) 833=build/signoff/$(TOP)_1200
 
 .PHONY: sram-paths
 
@@ -560,38 +526,33 @@ word-index-proof: rtl/nse_ingest.sv $(WORD_INDEX_PROOF_FILES) $(WORD_INDEX_PROOF
 	fi
 
 # SIGN-OFF
-# Both speed grades read each layout: signoff/hawthorn_nse.toml at 943 ps and signoff/hawthorn_nse_1200.toml at
-# 833 ps read the frozen layout, and signoff/hawthorn_nse_eco.toml and signoff/hawthorn_nse_1200_eco.toml the ECO
-# layout, each with the whole sign-off of its configuration. The runs go two at a time, one on each layout, and
-# the project's own checks on the layout of RELEASE (scripts/signoff_own.sh) then run whatever the verdicts. A
-# configuration passes on SIGNOFF PASS and on SIGNOFF OPEN, where every failure is on the pending list.
+# Both speed grades read the one layout: signoff/hawthorn_nse.toml at 943 ps and signoff/hawthorn_nse_1200.toml at
+# 833 ps, each with the whole sign-off of its configuration. The two runs go side by side, and the project's own
+# checks (scripts/signoff_own.sh) then run whatever the verdicts. A configuration passes on SIGNOFF PASS and on
+# SIGNOFF OPEN, where every failure is on the pending list.
 # SIGNOFF_FLAGS passes --record, which renews runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_PAIRS := $(TOP):$(TOP)-eco $(TOP)_1200:$(TOP)_1200-eco
-SIGNOFF_NAMES := $(subst :, ,$(SIGNOFF_PAIRS))
+SIGNOFF_NAMES := $(TOP) $(TOP)_1200
 SIGNOFF_NAME ?= $(TOP)
 SIGNOFF_LOG := build/signoff/$(SIGNOFF_NAME).log
 SIGNOFF_RESULT := build/signoff/$(SIGNOFF_NAME).result
-SIGNOFF_CONFIG = signoff/$(subst -eco,_eco,$(SIGNOFF_NAME)).toml
-SIGNOFF_LAYOUT = $(if $(findstring -eco,$(SIGNOFF_NAME)),$(ECO_BUILD_DIR),$(BUILD_DIR))
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 
-signoff: $(BUILD_DIR)/final/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds views handoff picture paths
+signoff: $(FINAL_DIR)/$(TOP).gds views handoff picture paths
 	@mkdir -p build/signoff
 	status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	  pids=(); \
-	  for name in $${pair/:/ }; do \
-	    $(MAKE) --no-print-directory signoff-run SIGNOFF_NAME=$$name > build/signoff/$$name.make.log 2>&1 & \
-	    pids+=($$!); \
-	  done; \
-	  for pid in $${pids[@]}; do wait $$pid || status=1; done; \
-	  for name in $${pair/:/ }; do tail -n 1 build/signoff/$$name.make.log; done; \
+	pids=(); \
+	for name in $(SIGNOFF_NAMES); do \
+	  $(MAKE) --no-print-directory signoff-run SIGNOFF_NAME=$$name > build/signoff/$$name.make.log 2>&1 & \
+	  pids+=($$!); \
 	done; \
+	for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	for name in $(SIGNOFF_NAMES); do tail -n 1 build/signoff/$$name.make.log; done; \
 	OWN_DIR=$(OWN_DIR) LAYOUT_FINAL_DIR=$(LAYOUT_FINAL_DIR) bash scripts/signoff_own.sh $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(name).result) \
 	  || status=1; \
 	exit $$status
 
-signoff-run: $(SYNTH_NETLIST) $(SIGNOFF_LAYOUT)/final/$(TOP).def $(SIGNOFF_LAYOUT)/final/$(TOP).gds
+signoff-run: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@rm -f $(SIGNOFF_RESULT)
 	status=0; \
@@ -604,12 +565,11 @@ signoff-run: $(SYNTH_NETLIST) $(SIGNOFF_LAYOUT)/final/$(TOP).def $(SIGNOFF_LAYOU
 	test $$result = PASS
 
 # CHECKSUMS
-# The final DEF of both layouts, and their GDS without the time stamps that each stream carries.
+# The final DEF, and the GDS without the time stamps that each stream carries.
 
 checksums:
-	sha256sum $(FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).def
+	sha256sum $(FINAL_DIR)/$(TOP).def
 	python3 scripts/gds_digest.py $(FINAL_DIR)/$(TOP).gds
-	python3 scripts/gds_digest.py $(ECO_FINAL_DIR)/$(TOP).gds
 
 # CONTINUOUS INTEGRATION
 # Every part fails the run on its first failure, and build/ci/times.txt keeps how long each took.

@@ -37,8 +37,8 @@ Findings on the plan
    * - 4
      - The PDK's scan flops have no reset pin, so asynchronous assertion cannot be built. With a synchronous reset, ``s_axis_tready`` stayed high through the synchronizer and fan-out delay, beats were taken at the edge at which the ingest was reset, and ``m_axis_tvalid`` offered beats from logic in reset.
      - serious
-     - Reset is synchronous throughout. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge A+3 to edge B+3, ``rst_n`` must stay low for at least 4 cycles, and a cut packet is discarded by a stated rule (specification, Reset).
-     - ``test=reset`` with reset in mid-packet on the ingest, in mid-tone and mid-packet on the output, and a transfer offered in the first cycle after reset ends
+     - Reset is synchronous throughout. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge A+3 to edge B+3, cleared from the reset tree's first stage one edge before the units take reset, ``rst_n`` must stay low for at least 4 cycles, and a cut packet is discarded by a stated rule (specification, Reset).
+     - ``test=reset`` with reset in mid-packet on the ingest, in mid-tone and mid-packet on the output, and a transfer offered in the first cycle after reset ends; ``make reset-handshake``, in which RTL assertions on both streams fail a transfer at an edge at which the unit behind the port takes reset
    * - 5
      - At 2 lanes only bits [63:0] entered a lane, so elements 2, 3, 6 and 7 were not used. At 3 lanes a cycle needed two words from one read port.
      - serious at ``LANES`` = 2

@@ -21,7 +21,7 @@ proc stage_dir {stage} {
 }
 
 proc read_timing_libraries {} {
-  foreach lib [concat $::slow_libs $::macro_slow_libs] {
+  foreach lib [concat $::slow_libs $::macro_layout_libs] {
     read_liberty $lib
   }
   set_dont_use $::dont_use_cells
@@ -31,13 +31,13 @@ proc read_timing_libraries {} {
 # which serves both.
 proc read_corner_libraries {} {
   define_corners slow fast
-  foreach library [concat $::slow_libs $::macro_slow_libs] {
+  foreach library [concat $::slow_libs $::macro_layout_libs] {
     read_liberty -corner slow $library
   }
   foreach library $::slow_libs {
     read_liberty -corner fast [string map {_SS_ _FF_} $library]
   }
-  foreach library $::macro_slow_libs {
+  foreach library $::macro_layout_libs {
     read_liberty -corner fast $library
   }
 }

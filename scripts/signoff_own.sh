@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 log_dir=${OWN_DIR:-build/signoff/own}
 summary=$log_dir/summary.txt
-layout_final=${LAYOUT_FINAL_DIR:-build/hawthorn_nse_eco/final}
+layout_final=${LAYOUT_FINAL_DIR:-build/hawthorn_nse/final}
 
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -25,6 +25,7 @@ checks=(
   "views_timing|views-timing|^VIEWS (PASS|FAIL)"
   "sram_paths|sram-paths|^SRAM PATHS (PASS|FAIL)"
   "sram_pins|sram-pins|^SRAM PINS (PASS|FAIL)"
+  "reset_handshake|reset-handshake|^RESET HANDSHAKE (PASS|FAIL)"
   "word_index|word-index-check|^WORD INDEX (PASS|FAIL)"
   "word_index_proof|word-index-proof|^WORD INDEX PROOF (PASS|FAIL)"
   "footprint|footprint-check|^FOOTPRINT (PASS|FAIL)"
