@@ -51,7 +51,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -hold -hold_margin 15
+# Detailed routing and sign-off's extraction took about 7 ps of hold off the scan_in paths, which start at zero
+# minimum delay from the mean clock arrival, so the margin here is larger than after the tree.
+repair_timing -setup -hold -hold_margin 18
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
