@@ -203,39 +203,51 @@ word-index-check: design.json $(RTL_FILES) $(WORD_INDEX_BENCH) tb/fakeram_256x12
 	  exit 1; \
 	fi
 
-# RESET HANDSHAKE CHECK
-# tests/reset_handshake_tb.sv on the RTL, whose assertions fail a transfer on either stream at an edge at which the
-# unit behind the port takes its reset values. The bench cannot see those assertions, so the simulator's exit status
-# decides together with the bench's closing line. RESET_HANDSHAKE_RTL_PATCH is applied to a copy of the RTL first
-# (tests/cases/reset_handshake/shared_reset.patch, the reset tree of release 2.3, for example).
-RESET_HANDSHAKE_DIR := build/reset_handshake
-RESET_HANDSHAKE_RTL_PATCH ?=
+# DIRECTED RTL CHECKS
+# A directed bench of the project on a copy of the RTL, to which a patch may be applied first. The RTL's assertions
+# are on, and the bench cannot see them, so the simulator's exit status decides together with the bench's closing
+# line.
+# directed_check(folder, bench top, bench file, patch, closing words)
+define directed_check
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@for file in $(RTL_FILES); do install -D -m 644 $$file $(1)/source/$$file; done
+	@if [[ -n "$(4)" ]]; then \
+	  patch -p1 --batch --forward --fuzz=0 -d $(1)/source -i $(abspath $(4)) > $(1)/patch.log 2>&1 \
+	  || { cat $(1)/patch.log; echo "$(5) FAIL: $(4) does not apply"; exit 1; }; \
+	fi
+	@status=0; \
+	timeout 300 $(SIM) sim $(SIM_OPTIONS) --top $(2) -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(addprefix $(1)/source/,$(RTL_FILES)) $(3) \
+	  > $(1)/run.log 2>&1 || status=$$?; \
+	failed=$$(grep -c 'ProcAssertFail' $(1)/run.log || true); \
+	grep -A1 'ProcAssertFail' $(1)/run.log | grep -o 'Scope: .*' | sort | uniq -c || true; \
+	source="RTL$(if $(4), with $(4))"; \
+	closing=$$(grep '^$(5) PASS' $(1)/run.log | tail -n 1 || true); \
+	if [[ $$status = 0 && $$failed = 0 && -n "$$closing" ]] && ! grep -q -E '$(5) FAIL|^ERROR|%Error' $(1)/run.log; then \
+	  echo "$${closing} on the $$source" | tee $(1)/result.txt; \
+	else \
+	  grep -m 3 -E '$(5) FAIL|^ERROR|%Error' $(1)/run.log || true; \
+	  echo "$(5) FAIL: exit $$status, $$failed failed assertions on the $$source" | tee $(1)/result.txt; \
+	  exit 1; \
+	fi
+endef
 
-.PHONY: reset-handshake
+.PHONY: reset-handshake output-full
+
+# tests/reset_handshake_tb.sv: resets in full traffic, whose RTL assertions fail a transfer on either stream at an
+# edge at which the unit behind the port takes its reset values (tests/cases/reset_handshake/shared_reset.patch
+# restores the reset tree of release 2.3).
+RESET_HANDSHAKE_RTL_PATCH ?=
 
 reset-handshake: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/reset_handshake_tb.sv \
   $(RESET_HANDSHAKE_RTL_PATCH)
-	@rm -rf $(RESET_HANDSHAKE_DIR)
-	@mkdir -p $(RESET_HANDSHAKE_DIR)
-	@for file in $(RTL_FILES); do install -D -m 644 $$file $(RESET_HANDSHAKE_DIR)/source/$$file; done
-	@if [[ -n "$(RESET_HANDSHAKE_RTL_PATCH)" ]]; then \
-	  patch -p1 --batch --forward --fuzz=0 -d $(RESET_HANDSHAKE_DIR)/source -i $(abspath $(RESET_HANDSHAKE_RTL_PATCH)) \
-	    > $(RESET_HANDSHAKE_DIR)/patch.log 2>&1 \
-	  || { cat $(RESET_HANDSHAKE_DIR)/patch.log; echo "RESET HANDSHAKE FAIL: $(RESET_HANDSHAKE_RTL_PATCH) does not apply"; exit 1; }; \
-	fi
-	@status=0; \
-	timeout 300 $(SIM) sim $(SIM_OPTIONS) --top reset_handshake_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(addprefix $(RESET_HANDSHAKE_DIR)/source/,$(RTL_FILES)) \
-	  tests/reset_handshake_tb.sv > $(RESET_HANDSHAKE_DIR)/run.log 2>&1 || status=$$?; \
-	failed=$$(grep -c 'ProcAssertFail' $(RESET_HANDSHAKE_DIR)/run.log || true); \
-	grep -A1 'ProcAssertFail' $(RESET_HANDSHAKE_DIR)/run.log | grep -o 'Scope: .*' | sort | uniq -c || true; \
-	source="RTL$(if $(RESET_HANDSHAKE_RTL_PATCH), with $(RESET_HANDSHAKE_RTL_PATCH))"; \
-	closing=$$(grep '^RESET HANDSHAKE PASS' $(RESET_HANDSHAKE_DIR)/run.log | tail -n 1); \
-	if [[ $$status = 0 && $$failed = 0 && -n "$$closing" ]] && ! grep -q -E 'RESET HANDSHAKE FAIL|^ERROR|%Error' $(RESET_HANDSHAKE_DIR)/run.log; then \
-	  echo "$${closing} on the $$source" | tee $(RESET_HANDSHAKE_DIR)/result.txt; \
-	else \
-	  grep -m 3 -E 'RESET HANDSHAKE FAIL|^ERROR|%Error' $(RESET_HANDSHAKE_DIR)/run.log || true; \
-	  echo "RESET HANDSHAKE FAIL: exit $$status, $$failed failed assertions on the $$source" \
-	    | tee $(RESET_HANDSHAKE_DIR)/result.txt; \
-	  exit 1; \
-	fi
+	$(call directed_check,build/reset_handshake,reset_handshake_tb,tests/reset_handshake_tb.sv,$(RESET_HANDSHAKE_RTL_PATCH),RESET HANDSHAKE)
+
+# tests/output_full_tb.sv: the output buffer full, with the oldest waiting tone's status unread and the solver
+# stalled on the tone for the same entry (tests/cases/output_full/mutant_30.patch is sign-off's surviving mutant).
+OUTPUT_FULL_RTL_PATCH ?=
+
+output-full: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/output_full_tb.sv \
+  $(OUTPUT_FULL_RTL_PATCH)
+	$(call directed_check,build/output_full,output_full_tb,tests/output_full_tb.sv,$(OUTPUT_FULL_RTL_PATCH),OUTPUT FULL)
