@@ -2,6 +2,7 @@
 module word_index_miter (
   input logic         clk,
   input logic         rst,
+  input logic         port_rst,
   input logic [127:0] s_axis_tdata,
   input logic         s_axis_tuser,
   input logic         s_axis_tvalid,
@@ -31,6 +32,7 @@ module word_index_miter (
   nse_ingest u_design (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tuser        (s_axis_tuser),
     .s_axis_tvalid       (s_axis_tvalid),
@@ -58,6 +60,7 @@ module word_index_miter (
   nse_ingest_mutant u_mutant (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tuser        (s_axis_tuser),
     .s_axis_tvalid       (s_axis_tvalid),
