@@ -4,13 +4,13 @@ Hawthorn-NSE integration notes
 Hawthorn-NSE is delivered as one hard macro, ``hawthorn_nse``, of 210.384 x 151.200 um, placed three times in the SoC, once per radio.
 Each copy is closed on its own, so the parent needs nothing from it beyond the port budgets, the clock, the supply grid and the reset sequence given here.
 Ports, packet formats and the reset sequence are defined in the interface document.
-Release 2.3 is the layout of releases 2.1 and 2.2 with 14 buffers added on SRAM write data nets by an ECO (section SRAM pin transitions), and its views are the ones handed off.
-Figures below come from run ``record_11b134d`` (release 2.3: the sign-off runs of the ECO layout at both grades and the project's own checks on it, ``runs/record_11b134d.rst``) where they name it, and otherwise from run ``record_30362ad`` (release 2.1, ``runs/record_30362ad.rst``), whose clock tree, grid and placement the ECO keeps.
+Release 2.4 is a new layout of the RTL with the two-stage reset tree (section Reset), and its views are the ones handed off.
+Figures below come from run ``record_abe645e`` (release 2.4: the sign-off runs of the layout at both grades and the project's own checks on it, ``runs/reset_tree.rst``) unless they name another run.
 
 Speed grades
 ------------
 
-Release 2.1, like release 2.0, is one layout, signed off at 943 ps (1.06 GHz, configuration ``signoff/hawthorn_nse.toml``) and at 833 ps (1.2 GHz, ``signoff/hawthorn_nse_1200.toml``), so parts can be sorted into two grades from one design.
+Release 2.4, like every release since 2.0, is one layout, signed off at 943 ps (1.06 GHz, configuration ``signoff/hawthorn_nse.toml``) and at 833 ps (1.2 GHz, ``signoff/hawthorn_nse_1200.toml``), so parts can be sorted into two grades from one design.
 Both grades have the same GDS, LEF, netlist, SPEF and timing models, and the same footprint and pins as releases 1.0 and 1.1.
 Only the constraints differ, and ``make handoff`` writes both modes' SDC at each period for each corner (``hawthorn_nse.func_943.slow.sdc``, ``func_833.slow``, ``shift_943.slow`` and so on).
 The function is that of release 1.1, with the dropped masks in the status beat (interface document, section Output packets).
@@ -21,7 +21,8 @@ Its function, cycles and port budgets are unchanged. The clock insertion delay i
 
 Release 2.2 has the layout, netlist, LEF and GDS of release 2.1. Its SPEF is sign-off's own extraction, its timing models are written with it, and each corner has its own SDC, so the parent reads release 2.2's views in place of release 2.1's (section Timing the views).
 
-Release 2.3 adds 14 BUFx3 cells in the pin channel of the output SRAMs and routes 28 nets again, so its GDS, netlist, SPEF, timing models and SDC differ from release 2.2's. It is signed off at both grades under ``signoff/hawthorn_nse_eco.toml`` and ``signoff/hawthorn_nse_1200_eco.toml``, with the same limits. Its LEF, pins, outline and clock tree are those of release 2.2, so a parent built for release 2.2 takes release 2.3 with its new views.
+Release 2.3 added 14 buffers on SRAM write data nets by an ECO on the 2.1 layout.
+Release 2.4 has a new layout for both grades, because the reset tree gained a register stage, so its GDS, netlist, SPEF, timing models, SDC and clock tree are new. Its die, pins and supply grid are those of release 2.0, which the footprint check holds, so a parent built for an earlier release takes release 2.4 with its new views. The ports keep their reset timing (section Reset).
 
 For the parent, the change of release 2.0 from release 1.1 is in the supply grid: the M8 straps of each net are 10 um apart in place of 20, so the LEF has about twice as many M8 supply shapes at the east and west edges, and short M7 feeds stand at rail ends inside the block.
 The M9 straps and the bump feed points are those of release 1.0, so a parent's bump plan serves every release.
@@ -29,8 +30,7 @@ The M9 straps and the bump feed points are those of release 1.0, so a parent's b
 Views
 -----
 
-``make handoff`` builds every view of the release 2.3 layout from the checkout and collects them, with a checksum list, in ``build/hawthorn_nse_eco/handoff/``.
-``make handoff RELEASE=2.2`` builds those of the frozen 2.1 layout in ``build/hawthorn_nse/handoff/``.
+``make handoff`` builds every view of the release 2.4 layout from the checkout and collects them, with a checksum list, in ``build/hawthorn_nse/handoff/``.
 None of them is committed.
 
 .. list-table::
@@ -74,7 +74,7 @@ The LEF, Liberty and hand-off timing scripts run in ``make signoff``. The LEF an
 Timing the views
 ~~~~~~~~~~~~~~~~
 
-A parent that times the block from the hand-off views alone gets the figures below, beside sign-off's (run ``record_11b134d``, ``make views-timing``).
+A parent that times the block from the hand-off views alone gets the figures below, beside sign-off's (``make views-timing``).
 
 .. list-table:: Worst slack, views against sign-off (ps)
    :header-rows: 1
@@ -84,33 +84,34 @@ A parent that times the block from the hand-off views alone gets the figures bel
      - setup at 833 ps
      - hold
    * - func, SS
-     - +138.48 (sign-off +138.48)
-     - +28.48 (+28.48)
-     - +33.76 (+33.76)
+     - +128.52 (sign-off +128.52)
+     - +18.52 (+18.52)
+     - +29.22 (+29.22)
    * - func, TT
-     - +243.83 (+243.83)
-     - +133.83 (+133.83)
-     - +22.87 (+22.87)
+     - +285.71 (+285.71)
+     - +175.71 (+175.71)
+     - +20.14 (+20.14)
    * - func, FF
-     - +295.13 (+295.13)
-     - +185.13 (+185.13)
-     - +10.50 (+10.50)
+     - +322.62 (+322.62)
+     - +212.62 (+212.62)
+     - +12.67 (+12.67)
    * - shift, SS
-     - +879.86 (+879.86)
-     - +769.86 (+769.86)
-     - +33.76 (+33.76)
+     - +864.27 (+864.27)
+     - +754.27 (+754.27)
+     - +24.53 (+29.22)
    * - shift, TT
-     - +901.86 (+901.86)
-     - +791.86 (+791.86)
-     - +22.87 (+22.87)
+     - +891.92 (+891.92)
+     - +781.92 (+781.92)
+     - +18.33 (+20.14)
    * - shift, FF
-     - +910.63 (+910.63)
-     - +800.63 (+800.63)
-     - +10.50 (+10.50)
+     - +904.13 (+904.13)
+     - +794.13 (+794.13)
+     - +10.67 (+12.67)
 
-Hold is the same at both periods, and every figure equals sign-off's.
-The port budgets of each SDC count from the register nearest the mean clock arrival of its corner. Release 2.2 wrote the SDC with the router's timer, which chose another register than sign-off at TT and FF, and its views read func setup at TT and FF 1.30 and 0.73 ps worse than sign-off. On the release 2.3 layout the same choice read 1.24 ps better at TT, which the check does not allow, so the SDC is now written in OpenROAD, as sign-off's timing reads it (``runs/record_11b134d.rst``).
-Until release 2.1 the hand-off SPEF came from the router's own extraction, which put about 8% more capacitance on the nets and read hold up to 2.6 ps better than sign-off at FF (``runs/views_parasitics.rst``), so release 2.2 hands off sign-off's parasitics.
+Hold is the same at both periods.
+Every figure equals sign-off's except shift hold, which the views read 1.8 to 4.7 ps worse than sign-off. The check allows a figure that is worse than sign-off's, never one that is better.
+The port budgets of each SDC count from the register nearest the mean clock arrival of its corner, which the SDC is written in OpenROAD to choose as sign-off's timing does (``runs/record_11b134d.rst``).
+The hand-off SPEF is sign-off's own extraction, since the router's put about 8% more capacitance on the nets and read hold up to 2.6 ps better than sign-off at FF (``runs/views_parasitics.rst``).
 
 The PDK's clock gate view gives its falling clock arc a condition on ``ENA`` and ``SE``. With ``scan_en`` held high in shift mode, OpenSTA then passes no clock through the gates and leaves 7,991 endpoints untimed. Sign-off and ``make views-timing`` read a copy of the sequential views without that condition, and a parent that times the block's netlist must do the same.
 
@@ -133,7 +134,7 @@ The block has one clock pin, ``clk``, driven at 943 ps or 833 ps in functional m
 The block's tree starts at the pin and reaches every register and the six SRAM clock pins, 7,088 of them through the 152 clock gates.
 ``scan_en`` opens every gate.
 
-.. list-table:: Clock arrival at the registers (run ``record_30362ad``, ``scripts/check_clock_tree.py``, the same in both grades)
+.. list-table:: Clock arrival at the registers (``scripts/check_clock_tree.py``, the same in both grades)
    :header-rows: 1
 
    * - corner
@@ -142,20 +143,20 @@ The block's tree starts at the pin and reaches every register and the six SRAM c
      - skew (ps)
      - SRAMs after the mean register (ps)
    * - SS
-     - 226.3
-     - 239.1
-     - 24.8
-     - up to +31.6
+     - 208.3
+     - 230.5
+     - 36.4
+     - up to +25.0
    * - TT
-     - 169.0
-     - 179.6
-     - 20.3
-     - up to +25.5
+     - 153.5
+     - 170.3
+     - 27.1
+     - up to +17.0
    * - FF
-     - 137.2
-     - 146.4
-     - 18.7
-     - up to +21.6
+     - 123.8
+     - 137.9
+     - 23.1
+     - up to +12.0
 
 Port budgets
 ------------
@@ -203,9 +204,9 @@ The sample bus has no reset and keeps running.
 Power
 -----
 
-Power on the sustained workload of the testbench, at TT (run ``record_11b134d``, release 2.3), is 39.5 mW at 943 ps and 42.3 mW at 833 ps, against 62.4 and 68.2 mW in release 2.0 (run ``record_8619552``). The 14 buffers of release 2.3 add 0.01 mW to the 2.1 figures.
-Of it, 19.1 and 19.2 mW are the SRAMs: their Liberty figures (1.15 and 1.20 mW for all six, now that each macro is clocked only in the cycles that access it) plus the 3 mW each that the requirements set for IR analysis, which does not depend on the clock.
-The clock tree draws 3.6 and 4.1 mW, and leakage 0.86 mW at both rates.
+Power on the sustained workload of the testbench, at TT, is 40.0 mW at 943 ps and 42.8 mW at 833 ps, against 62.4 and 68.2 mW in release 2.0 (run ``record_8619552``).
+Of it, 19.1 and 19.2 mW are the SRAMs: their Liberty figures (1.15 and 1.20 mW for all six, since each macro is clocked only in the cycles that access it) plus the 3 mW each that the requirements set for IR analysis, which does not depend on the clock.
+The clock tree draws 3.9 and 4.4 mW, and leakage 0.86 mW at both rates.
 The logic's share grows with the clock rate, and leakage does not.
 The power per unit and the gates are in the specification (section Clock gates and power).
 The SRAMs' figures rest on their typical view and that basis, so the power and drop figures are estimates.
@@ -226,17 +227,17 @@ The block's grid has M1 and M2 rails and straps on M8 (horizontal) and M9 (verti
 
 Static drop was analysed with the supply held ideal at the bump sites that the parent is expected to provide.
 Each net has a site every 50 um in both directions, and each site is given as points 4 um apart on the M9 straps under a 16 um pad, 80 points a net in all (``signoff/power_sources.toml``, written by the power grid stage).
-The drop is 1.03% on VDD and 1.53% on VSS at 943 ps, and 1.16% and 1.70% at 833 ps, against the 3% limit (run ``record_11b134d``; 1.32% and 1.51%, and 1.48% and 1.68%, in release 2.0).
+The drop is 1.13% on VDD and 1.54% on VSS at 943 ps, and 1.27% and 1.72% at 833 ps, against the 3% limit.
 
 That limit is the block's own share.
 The parent's grid and bumps drop further before they reach the M9 straps, and the two add.
-The SoC's supply budget for the block must therefore leave room for the parent's own drop on top of the block's 1.7%, and the parent's bumps or top straps must reach the M9 straps at the sites above, or nearer, to keep the block's share as analysed.
+The SoC's supply budget for the block must therefore leave room for the parent's own drop on top of the block's 1.72%, and the parent's bumps or top straps must reach the M9 straps at the sites above, or nearer, to keep the block's share as analysed.
 The parent may route nothing over the block on M1 to M9.
 
 Scan
 ----
 
-Sixteen scan chains run from ``scan_in[n]`` on the north edge to ``scan_out[n]`` on the south edge, with 681 or 682 flops each (10,909 in all).
+Sixteen scan chains run from ``scan_in[n]`` on the north edge to ``scan_out[n]`` on the south edge, with 681 or 682 flops each (10,910 in all).
 ``scan_en`` high selects shift and opens every clock gate, and shift is timed at 4 ns.
 The chains are stitched by location after the first global placement, so their order comes from the netlist, not from the RTL.
 The scan flops have an inverting output, so a chain can invert the data between scan-in and scan-out, and the pattern tool must read the chain order and inversions from the netlist.
@@ -253,12 +254,12 @@ Power and drop rest on 3 mW for each SRAM.
 
 ``make sram-paths`` estimates these paths at the corners.
 It scales the macro's clock-to-output, setup, hold and minimum period by the PDK's own ratio of cell delay between the corner and TT, read from BUFx2, INVx2 and SDFHx1 of each threshold voltage at the slews and loads measured at the SRAM pins of the routed layout.
-On the release 2.3 layout the ratios span 1.241 to 1.583 at SS and 0.681 to 0.828 at FF (1.216 to 1.584 and 0.651 to 0.834 on the 2.1 layout, whose write data pins were slower).
+The ratios span 1.290 to 1.552 at SS and 0.694 to 0.810 at FF.
 Each check takes the end of the span that makes it worse: the largest ratio for the late clock-to-output, setup and hold, and the smallest for the early clock-to-output.
 The derived views are made in the build folder and are never handed off.
 Every path into and out of each SRAM is then timed at SS and FF at both periods on sign-off's parasitics, with the scaled view and with the typical one, and the check fails on a negative slack under either.
 
-.. list-table:: Worst SRAM paths, estimates (run ``record_11b134d``, ps)
+.. list-table:: Worst SRAM paths, estimates (ps)
    :header-rows: 1
 
    * - check
@@ -266,43 +267,41 @@ Every path into and out of each SRAM is then timed at SS and FF at both periods 
      - typical view
      - path
    * - setup at SS, 943 ps
-     - +183.9
-     - +326.1
-     - ``u_bank0_foreign`` read data into the register file's load register
+     - +195.4
+     - +330.0
+     - ``u_bank0_foreign`` read data into the feedback read register
    * - setup at SS, 833 ps
-     - +73.9
-     - +216.1
+     - +85.4
+     - +220.0
      - the same
    * - hold at SS
-     - +68.7
-     - +100.8
-     - write data into ``u_bank0_own`` (scaled) and ``u_bank1_own`` (typical)
+     - +69.4
+     - +99.8
+     - write data into ``u_bank1_own``
    * - hold at FF
-     - +20.0
-     - +10.5
-     - write data into ``u_bank0_own`` (``wd_in[34]``)
+     - +25.0
+     - +14.6
+     - write data into output SRAM ``u_sram1`` (``wd_in[119]``)
 
-The read path at 833 ps stays positive until the SRAM's access time at SS is about 1.89 times its typical value.
-The worst hold at FF is read with the typical view, whose 50 ps hold requirement is larger than the scaled one, and stays positive up to a requirement of about 59.5 ps.
+The worst hold at FF is read with the typical view, whose 50 ps hold requirement is larger than the scaled one.
 The address, enable and write data figures of the typical view equal sign-off's.
-On the 2.1 layout the worst hold at SS was +58.3 and +90.4 ps, into output SRAM ``u_sram0``'s ``wd_in[16]``, which release 2.3 buffers.
 Every SRAM pin's setup and hold slack at each corner, view and period is written beside the path tables (``*.pins.tsv``).
 
 SRAM pin transitions
 --------------------
 
 The SRAM view's tables, and its default maximum transition, end at 227 ps, and the view puts no transition limit on its input pins.
-The timer applies a library's default maximum transition to output pins only, so neither the flow's repair nor sign-off's slew check holds an SRAM input to that range.
+The timer applies a library's default maximum transition to output pins only, so sign-off's slew check does not hold an SRAM input to that range.
+The layout stages therefore read a copy of the view, made by ``scripts/sram_layout_view.py`` in the build folder, that limits every input pin to 193 ps, 85% of the range, and the flow's repair buffers or sizes every SRAM input net to it.
+The margin covers the difference between the router's extraction and sign-off's on these long nets.
 ``make sram-pins`` (``scripts/sram_pin_check.tcl`` and ``scripts/sram_pin_check.py``) covers it on sign-off's extraction of the layout, one timing session for each of SS, TT and FF.
 It reports every pin of the six SRAMs with the driver of its net: each input's transition (address, enables, write data and clock), the worse of rise and fall and of the early and late reading, and each output's load.
 The limits are read from the SRAM view: the top of every transition axis that reads an input, never above the default maximum transition (227 ps for every input), and the top of an output's load axis, never above its maximum capacitance (500 fF).
 The check fails on a pin over its limit, and when a corner, an SRAM or a pin is missing from its tables. It runs in ``make signoff``.
 
-In the layout of releases 2.1 and 2.2 it fails on ten pins, ``wd_in[2]``, ``[3]``, ``[10]``, ``[11]`` and ``[13]`` of both output SRAMs, at 239 to 260 ps at SS and up to 229 ps at TT.
-Those write data nets run from an inverter beside their register, which stands in lane 0's part of the datapath band, to both output SRAMs in the south-east corner, 158 to 201 um of wire each.
-Release 2.3 puts a BUFx3 on each of the 14 write data nets that were above 85% of the limit at SS, in the pin channel between the two output SRAMs, so that the long wire ends at the buffer's input and the buffer drives both SRAM pins across the channel (``runs/eco_sram_slew.rst``).
+Without the limit, the write data nets of the output SRAMs, which run from the output buffer's registers in lane 0's part of the datapath band to both output SRAMs in the south-east corner, reached up to 259 ps at SS (``runs/reset_tree.rst``). With it, repair buffers or sizes every long SRAM input net.
 
-.. list-table:: Worst SRAM pin of each kind, release 2.3 (run ``record_11b134d``, ``make sram-pins``)
+.. list-table:: Worst SRAM pin of each kind (``make sram-pins``)
    :header-rows: 1
 
    * - pins
@@ -311,44 +310,42 @@ Release 2.3 puts a BUFx3 on each of the 14 write data nets that were above 85% o
      - FF
      - limit
    * - address (``addr_in``)
-     - 80.4 ps
-     - 50.2 ps
-     - 34.4 ps
+     - 75.0 ps
+     - 46.6 ps
+     - 31.8 ps
      - 227 ps
    * - enables (``ce_in``, ``we_in``)
-     - 95.7 ps
-     - 60.1 ps
-     - 41.6 ps
+     - 84.1 ps
+     - 52.7 ps
+     - 36.5 ps
      - 227 ps
    * - clock (``clk``, behind each SRAM's clock gate)
-     - 53.1 ps
-     - 35.8 ps
-     - 26.8 ps
+     - 53.3 ps
+     - 35.9 ps
+     - 26.9 ps
      - 227 ps
    * - write data of the feedback SRAMs
-     - 180.9 ps
-     - 138.2 ps
-     - 126.7 ps
+     - 76.2 ps
+     - 48.0 ps
+     - 33.3 ps
      - 227 ps
    * - write data of the output SRAMs
-     - 191.4 ps (259.5 in release 2.2)
-     - 154.0 ps (229.0)
-     - 140.7 ps (214.9)
+     - 64.4 ps
+     - 40.0 ps
+     - 28.0 ps
      - 227 ps
    * - load on read data (``rd_out``)
-     - 15.3 fF
-     - 15.4 fF
-     - 15.4 fF
+     - 14.6 fF
+     - 14.6 fF
+     - 14.7 fF
      - 500 fF
-
-The buffered pins read 54 ps at SS. The worst write data pin of the output SRAMs is now ``wd_in[6]``, which was below 85% of the limit and was left as it was.
 
 
 Not checked
 -----------
 
 - Antennas: the PDK's technology LEF has no antenna rules, so none were checked or repaired.
-- Sign-off's drop check reads the finished layout only, so the drop at placement (1.16% on VDD, 1.30% on VSS at 833 ps) is the project's own estimate with sign-off's power table.
+- Sign-off's drop check reads the finished layout only, so the drop at placement (1.12% on VDD, 1.34% on VSS at 833 ps) is the project's own estimate with sign-off's power table.
 - The timing models were compared at every signal port, but at one slew and one load, not at every table point.
 - Electromigration, dynamic drop and crosstalk were not analysed.
 - Timing of the block inside the parent (flat, with the parent's tree) is the parent's check.

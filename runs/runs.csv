@@ -69,3 +69,10 @@ record_11b134d_frozen,11b134d,signoff,0.138482,0.000,0.010504,0,0,7708.8,44962,"
 record_11b134d_frozen_1200,11b134d,signoff,0.028482,0.000,0.010504,0,0,7708.8,44962,"the same layout under hawthorn_nse_1200: SIGNOFF PASS, 29 checks; runs/record_11b134d.rst"
 record_11b134d,11b134d,signoff,0.138482,0.000,0.010504,0,0,7710.0,44976,"release 2.3, the ECO layout under hawthorn_nse-eco in the same run: SIGNOFF PASS, 30 checks, frozen 7 of 7, goals 9 of 9; figures and DEF c919762a...bd993 equal to record_0d0bcfb; every own check passes, views timing 24 of 24 equal to sign-off; runs/record_11b134d.rst"
 record_11b134d_1200,11b134d,signoff,0.028482,0.000,0.010504,0,0,7710.0,44976,"the ECO layout under hawthorn_nse_1200-eco: SIGNOFF PASS, 30 checks, frozen 7 of 7, goals 9 of 9; runs/record_11b134d.rst"
+reset_layout_1,working tree (cb92129 with the 2.1 flow),check,,,,,0,,,"first layout of the two-stage reset tree with the flow of release 2.1: make sram-pins SRAM PINS FAIL, 11 faults, wd_in[8,9,12,13,14,16] of the output SRAMs at 228.7 to 258.7 ps at SS and wd_in[9] at 229.7 ps at TT; not kept; runs/reset_tree.rst"
+reset_layout_2,94e3477,signoff,0.019788,0.000,0.008119,,0,,,"layout stages read the SRAM view with a 193 ps input limit: SRAM PINS PASS, worst input 83.6 ps at SS; signoff --only slack,electrical at 833 ps: setup +19.8 ps at SS, hold +8.1 ps at FF on scan_in[9] into u_ingest.input_data[14] (below the +8.8 ps floor); 881 hold buffers; not kept; runs/reset_tree.rst"
+reset_layout_3,abe645e,signoff,0.018520,0.000,0.012673,,0,,46610,"hold margin 18 ps at the last repair before detailed routing: 1926 hold buffers; signoff --only slack,electrical at 833 ps: setup +18.5 ps at SS, hold +12.7 ps at FF; the layout of release 2.4; runs/reset_tree.rst"
+record_abe645e,abe645e,signoff,0.128520,0.000,0.012673,0,0,7814.0,46610,"release 2.4: make signoff SIGNOFF_FLAGS=--record from a clean clone, hawthorn_nse (943 ps): SIGNOFF PASS, 29 checks; 40.01 mW; DEF 0590a8bc... equal to the working build; own checks all passed but the word index proof (harness mended in f275ffc); runs/reset_tree.rst"
+record_abe645e_1200,abe645e,signoff,0.018520,0.000,0.012673,0,0,7814.0,46610,"the same layout under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 29 checks; 42.80 mW; mutants 29 of 30 (survivor 30, answered by make output-full) and 20 of 20; runs/reset_tree.rst"
+release_abe645e,5aac77e,signoff,0.128520,0.000,0.012673,0,0,7814.0,46610,"signoff run signoff/hawthorn_nse.toml --release on the build of record_abe645e: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.4 at 943 ps; runs/reset_tree.rst"
+release_abe645e_1200,5aac77e,signoff,0.018520,0.000,0.012673,0,0,7814.0,46610,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.4 at 833 ps; runs/reset_tree.rst"
