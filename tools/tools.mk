@@ -134,7 +134,7 @@ XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 
 $(XCHECK_DIR)/passed: $(XCHECK_RTL) $(XCHECK_NETLIST) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv \
-  tests/reset_xcheck_tb.sv FORCE
+  tests/reset_xcheck_tb.sv tests/block_ports.svh FORCE
 	rm -f $@
 	@mkdir -p $(XCHECK_DIR)
 	$(SIM) sim $(SIM_OPTIONS) --top reset_xcheck_tb -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -240,7 +240,7 @@ endef
 # restores the reset tree of release 2.3).
 RESET_HANDSHAKE_RTL_PATCH ?=
 
-reset-handshake: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/reset_handshake_tb.sv \
+reset-handshake: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/reset_handshake_tb.sv tests/block_ports.svh \
   $(RESET_HANDSHAKE_RTL_PATCH)
 	$(call directed_check,build/reset_handshake,reset_handshake_tb,tests/reset_handshake_tb.sv,$(RESET_HANDSHAKE_RTL_PATCH),RESET HANDSHAKE)
 
@@ -248,6 +248,6 @@ reset-handshake: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_2
 # stalled on the tone for the same entry (tests/cases/output_full/mutant_30.patch is sign-off's surviving mutant).
 OUTPUT_FULL_RTL_PATCH ?=
 
-output-full: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/output_full_tb.sv \
+output-full: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/output_full_tb.sv tests/block_ports.svh \
   $(OUTPUT_FULL_RTL_PATCH)
 	$(call directed_check,build/output_full,output_full_tb,tests/output_full_tb.sv,$(OUTPUT_FULL_RTL_PATCH),OUTPUT FULL)
