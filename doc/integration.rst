@@ -293,7 +293,7 @@ SRAM pin transitions
 The SRAM view's tables, and its default maximum transition, end at 227 ps, and the view puts no transition limit on its input pins.
 The timer applies a library's default maximum transition to output pins only, so sign-off's slew check does not hold an SRAM input to that range.
 The layout stages therefore read a copy of the view, made by ``scripts/sram_layout_view.py`` in the build folder, that limits every input pin to 193 ps, 85% of the range, and the flow's repair buffers or sizes every SRAM input net to it.
-The margin covers the difference between the router's extraction and sign-off's on these long nets.
+The 85% is the threshold at which the release 2.3 ECO chose the nets to buffer, and it leaves room between the repair's estimated wires and the routed ones.
 ``make sram-pins`` (``scripts/sram_pin_check.tcl`` and ``scripts/sram_pin_check.py``) covers it on sign-off's extraction of the layout, one timing session for each of SS, TT and FF.
 It reports every pin of the six SRAMs with the driver of its net: each input's transition (address, enables, write data and clock), the worse of rise and fall and of the early and late reading, and each output's load.
 The limits are read from the SRAM view: the top of every transition axis that reads an input, never above the default maximum transition (227 ps for every input), and the top of an output's load axis, never above its maximum capacitance (500 fF).

@@ -31,8 +31,8 @@ set sram_master fakeram_256x128
 set macro_lefs [list $platform_dir/lef/$sram_master.lef]
 set macro_slow_libs [list $platform_dir/lib/NLDM/$sram_master.lib]
 # The view gives its input pins no slew limit, so repair would leave them past the end of its tables (227 ps).
-# The layout stages read make's copy of it with a limit on every input pin, at 85% of that end, the margin
-# that the release 2.3 ECO needed between the router's extraction and sign-off's.
+# The layout stages read make's copy of it with a limit on every input pin, at 85% of that end, the threshold
+# of the release 2.3 ECO, which leaves room between the repair's estimated wires and the routed ones.
 set macro_layout_libs [list $build_dir/sram_view/$sram_master.lib]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl

@@ -105,8 +105,7 @@ buffered by its ECO:
 
 The other eight were ``wd_in[8]``, ``[12]``, ``[13]``, ``[14]`` and ``[16]`` at SS, 228.7 to 239.7 ps.
 The SRAM view gives its input pins no slew limit, so the flow's repair never read them.
-The layout stages now read a copy of the view with a limit of 193 ps on every input pin (85% of 227 ps, the margin
-that the release 2.3 ECO needed between the router's extraction and sign-off's), written by
+The layout stages now read a copy of the view with a limit of 193 ps on every input pin (85% of 227 ps, the threshold at which the release 2.3 ECO chose its nets), written by
 ``scripts/sram_layout_view.py``.
 Repair at placement then found 191 slew violations where it had found 90, and the worst SRAM input fell to 83.6 ps
 at SS on sign-off's extraction (84.1 ps on the kept layout below). The SRAM slew ECO of release 2.3 is no longer needed, and stays in the tree,
