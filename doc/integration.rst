@@ -292,14 +292,14 @@ SRAM pin transitions
 
 The SRAM view's tables, and its default maximum transition, end at 227 ps, and the view puts no transition limit on its input pins.
 The timer applies a library's default maximum transition to output pins only, so sign-off's slew check does not hold an SRAM input to that range.
-The layout stages therefore read a copy of the view, made by ``scripts/sram_layout_view.py`` in the build folder, that limits every input pin to 193 ps, 85% of the range, and the flow's repair buffers or sizes every SRAM input net to it.
+The layout stages therefore read a copy of the view, made by ``scripts/sram_layout_view.py`` in the build folder, that limits every input pin to 193 ps, 85% of the range, and the flow's repair buffers or sizes each SRAM input net that exceeds it.
 The 85% is the threshold at which the release 2.3 ECO chose the nets to buffer, and it leaves room between the repair's estimated wires and the routed ones.
-``make sram-pins`` (``scripts/sram_pin_check.tcl`` and ``scripts/sram_pin_check.py``) covers it on sign-off's extraction of the layout, one timing session for each of SS, TT and FF.
+``make sram-pins`` (``scripts/sram_pin_check.tcl`` and ``scripts/sram_pin_check.py``) checks the range on sign-off's extraction of the layout, one timing session for each of SS, TT and FF.
 It reports every pin of the six SRAMs with the driver of its net: each input's transition (address, enables, write data and clock), the worse of rise and fall and of the early and late reading, and each output's load.
 The limits are read from the SRAM view: the top of every transition axis that reads an input, never above the default maximum transition (227 ps for every input), and the top of an output's load axis, never above its maximum capacitance (500 fF).
 The check fails on a pin over its limit, and when a corner, an SRAM or a pin is missing from its tables. It runs in ``make signoff``.
 
-Without the limit, the write data nets of the output SRAMs, which run from the output buffer's registers in lane 0's part of the datapath band to both output SRAMs in the south-east corner, reached up to 259 ps at SS (``runs/reset_tree.rst``). With it, repair buffers or sizes every long SRAM input net.
+Without the limit, the write data nets of the output SRAMs, which run from the output buffer's registers in lane 0's part of the datapath band to both output SRAMs in the south-east corner, reached up to 259 ps at SS (``runs/reset_tree.rst``). With it, the worst SRAM input reads 84.1 ps at SS.
 
 .. list-table:: Worst SRAM pin of each kind (``make sram-pins``)
    :header-rows: 1

@@ -232,3 +232,12 @@ Open
 - The views read shift hold 1.8 to 4.7 ps worse than sign-off, which the check allows; the cause was not traced.
 - The release runs were made at 5aac77e on the build of abe645e and were not repeated at f275ffc, which changes only
   a test and a proof's harness.
+
+After the record
+----------------
+
+At f17f6a9 the three directed benches take their ports, instance, clock and beat type from one include
+(``tests/block_ports.svh``), and the comment on the SRAM view's limit in ``flow/settings.tcl`` names the 2.3
+ECO's threshold. ``make reset-handshake`` and ``make output-full`` gave the same lines as above on the RTL and on
+their patches, ``make xcheck`` passed on the RTL and the routed netlist, and ``make final THREADS=8`` rebuilt the
+final DEF with the same SHA-256 (0590a8bc...). Sign-off was not run again at f17f6a9.

@@ -10,11 +10,11 @@ One layout serves two speed grades, 1.06 GHz (943 ps) and 1.2 GHz (833 ps), and 
 
 ## Releases
 
-Release 2.4 is commit f275ffc: a new layout of the RTL with a two-stage reset tree, so that no transfer on either stream completes at an edge at which the logic behind the port takes its reset values.
+Release 2.4 is commit f17f6a9: a new layout of the RTL with a two-stage reset tree, so that no transfer on either stream completes at an edge at which the logic behind the port takes its reset values.
 The stream handshake registers are cleared from the tree's first stage, one edge before their units take reset, and the ports keep their reset timing (specification, Reset).
 RTL assertions on both streams check it, and `make reset-handshake`, a directed run of 20 resets in full traffic, fails them on the release 2.3 reset tree and passes on this one.
 The layout stages read the SRAM view with a slew limit on its input pins, which holds every SRAM input within the view's range without the ECO of release 2.3, and the last hold repair keeps an 18 ps margin.
-Its RTL, constraints and layout scripts are those of abe645e, and the later commits add a test and mend a proof's harness.
+Its RTL, constraints and layout scripts are those of abe645e but for one comment, and `make final` at f17f6a9 rebuilds the same final DEF (SHA-256 0590a8bc...). The later commits add a test, share the directed benches' ports, mend a proof's harness and correct that comment.
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone of abe645e gave SIGNOFF PASS on `hawthorn_nse` and `hawthorn_nse_1200` (run `record_abe645e`), and `signoff run signoff/hawthorn_nse.toml --release` and `signoff run signoff/hawthorn_nse_1200.toml --release` on the same build gave SIGNOFF PASS with 30 checks passed, the goals check 5 of 5 with the power goal, the record check 17 of 17, and nothing pending (runs `release_abe645e` and `release_abe645e_1200`); signoff/pending is empty.
 The cause, the tests, the layout trials and the figures before and after are in [runs/reset_tree.rst](runs/reset_tree.rst).
 
@@ -75,7 +75,7 @@ The figures come from run `record_abe645e` (`make signoff SIGNOFF_FLAGS=--record
 
 Each configuration passed 29 checks in the record run, where the record check only writes, and 30 in its release run; frozen, antenna, levels and faults do not apply.
 The project's own checks passed on the layout: the scan shift through all 16 chains of the routed, gated netlist, the four-state reset check on the routed netlist, the SLVT share, the floorplan checks after placement (21) and after routing (22), the clock tree check, the LEF check, the Liberty checks at every signal port of each corner, the hand-off timing, the SRAM paths, the SRAM pins, the reset handshake and full output buffer runs, the word index check and its proof, the footprint check against release 1.0 and the drop estimate at placement.
-They ran at f275ffc on the build of `record_abe645e`, since the record run's own checks failed the word index proof, whose harness left the ingest's new reset input open (runs/reset_tree.rst).
+They ran at f275ffc on the build of `record_abe645e`, since the record run's own checks failed the word index proof, whose harness left the ingest's new reset input open (runs/reset_tree.rst). The reset handshake, full output buffer and four-state reset benches were run again at f17f6a9, after they took their ports from one include, with the same results.
 Of the power, 19.1 and 19.2 mW are the SRAMs (their Liberty figures plus the 3 mW each that the requirements set for IR), so power and drop are estimates, as is every path through an SRAM, whose timing view is typical only.
 
 ## Building and testing
@@ -89,7 +89,7 @@ It then runs the whole sign-off of the layout at both grades side by side (`sign
 The layout is built at the period in `CORE_PERIOD` (833 ps by default), which is also the constraints' only input.
 `make handoff` collects the GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's extraction, run by `make extraction`), SDC of both modes at both periods for each corner and the placement sites into `build/hawthorn_nse/handoff/`, and doc/integration.rst describes them.
 Stage targets (`make synth`, `make place`, `make route` and so on) redo a stage only when the content of its inputs changes. The layout stamps hold the thread count too, so a make with another `THREADS` than the default 8 rebuilds the layout at that count.
-`make reset-handshake`, `make views-timing`, `make sram-paths`, `make sram-pins`, `make word-index-check` and `make word-index-proof` are own checks of `make signoff` (outside CI). `make paths` writes the worst paths of the final layout (also part of `make signoff`), `make gates` the enable slack and clock arrivals of every group of clock gates, and `make equiv-placed` and `make equiv-final` prove the stitched and the routed netlist equal to the RTL.
+`make reset-handshake`, `make output-full`, `make views-timing`, `make sram-paths`, `make sram-pins`, `make word-index-check` and `make word-index-proof` are own checks of `make signoff` (outside CI). `make paths` writes the worst paths of the final layout (also part of `make signoff`), `make gates` the enable slack and clock arrivals of every group of clock gates, and `make equiv-placed` and `make equiv-final` prove the stitched and the routed netlist equal to the RTL.
 `build/` is meant to be a link to a folder outside the checkout.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools listed in [tools/README.rst](tools/README.rst) (synthesis, placement and routing, simulation and equivalence), OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
