@@ -251,3 +251,32 @@ OUTPUT_FULL_RTL_PATCH ?=
 output-full: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv tests/output_full_tb.sv tests/block_ports.svh \
   $(OUTPUT_FULL_RTL_PATCH)
 	$(call directed_check,build/output_full,output_full_tb,tests/output_full_tb.sv,$(OUTPUT_FULL_RTL_PATCH),OUTPUT FULL)
+
+# SCAN OUTPUT TIE
+# tests/scan_tie_tb.sv: scan_out low at every falling edge in traffic, reset and shift, on a copy of the RTL and then
+# on the synthesized netlist, neither of which is stitched yet. The stitched netlists drive scan_out from the last
+# flop of each chain, which the scan shift simulation checks. With a patch (tests/cases/scan_tie/scan_out_high.patch
+# drives one bit high) only the patched RTL runs.
+SCAN_TIE_DIR := build/scan_tie
+SCAN_TIE_RTL_PATCH ?=
+
+.PHONY: scan-tie
+
+scan-tie: design.json $(RTL_FILES) $(if $(SCAN_TIE_RTL_PATCH),,$(SYNTH_NETLIST)) tb/nse_sram_access_pkg.sv \
+  tb/fakeram_256x128.sv tests/scan_tie_tb.sv tests/block_ports.svh $(SCAN_TIE_RTL_PATCH)
+	$(call directed_check,$(SCAN_TIE_DIR),scan_tie_tb,tests/scan_tie_tb.sv,$(SCAN_TIE_RTL_PATCH),SCAN TIE)
+ifeq ($(SCAN_TIE_RTL_PATCH),)
+	$(call rvt_copy,$(SYNTH_NETLIST),$(SCAN_TIE_DIR)/netlist_rvt.v)
+	@status=0; \
+	timeout 600 $(SIM) sim $(SIM_OPTIONS) --top scan_tie_tb $(addprefix -v ,$(CELL_MODEL_FILES)) \
+	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(SCAN_TIE_DIR)/netlist_rvt.v tests/scan_tie_tb.sv \
+	  > $(SCAN_TIE_DIR)/netlist.log 2>&1 || status=$$?; \
+	closing=$$(grep '^SCAN TIE PASS' $(SCAN_TIE_DIR)/netlist.log | tail -n 1 || true); \
+	if [[ $$status = 0 && -n "$$closing" ]] && ! grep -q -E 'SCAN TIE FAIL|^ERROR|%Error' $(SCAN_TIE_DIR)/netlist.log; then \
+	  echo "$${closing} on the synthesized netlist" | tee -a $(SCAN_TIE_DIR)/result.txt; \
+	else \
+	  grep -m 3 -E 'SCAN TIE FAIL|^ERROR|%Error' $(SCAN_TIE_DIR)/netlist.log || true; \
+	  echo "SCAN TIE FAIL: exit $$status on the synthesized netlist" | tee -a $(SCAN_TIE_DIR)/result.txt; \
+	  exit 1; \
+	fi
+endif
