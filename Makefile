@@ -39,7 +39,7 @@ include tools/tools.mk
 .PHONY: synth equiv equiv-placed equiv-final place $(LAYOUT_STAGES) eco final gds views handoff picture
 .PHONY: bench scan-sim xcheck vt-share floorplan-check sites-check clock-check
 .PHONY: signoff signoff-run checksums clean FORCE
-.PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan-tie
 
 # STAMPS
 # A stamp holds the hash of a stage's inputs and options, and is rewritten only when that hash changes,
@@ -587,7 +587,7 @@ define timed
 	exit $$status
 endef
 
-ci: ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-start ci-function ci-flow ci-equiv ci-early ci-floorplan ci-scan-tie
 	@cat $(CI_DIR)/times.txt
 
 ci-start:
@@ -620,6 +620,10 @@ early_run = signoff run signoff/$(1).toml --early $(BUILD_DIR)/$(PLACED_STAGE)/$
 ci-floorplan: ci-flow
 	$(call timed,floorplan check,BUILD_DIR=$(BUILD_DIR) PLACED_STAGE=$(PLACED_STAGE) \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(CI_DIR)/check_floorplan.log)
+
+# The tie on scan_out exists only before stitching, so it is checked on the RTL and the synthesized netlist.
+ci-scan-tie: ci-flow
+	$(call timed,scan output tie,$(MAKE) --no-print-directory scan-tie)
 
 clean:
 	rm -rf $(BUILD_DIR)

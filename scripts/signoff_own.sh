@@ -27,6 +27,7 @@ checks=(
   "sram_pins|sram-pins|^SRAM PINS (PASS|FAIL)"
   "reset_handshake|reset-handshake|^RESET HANDSHAKE (PASS|FAIL)"
   "output_full|output-full|^OUTPUT FULL (PASS|FAIL)"
+  "scan_tie|scan-tie|^SCAN TIE (PASS|FAIL)"
   "word_index|word-index-check|^WORD INDEX (PASS|FAIL)"
   "word_index_proof|word-index-proof|^WORD INDEX PROOF (PASS|FAIL)"
   "footprint|footprint-check|^FOOTPRINT (PASS|FAIL)"
