@@ -504,7 +504,8 @@ Full scan has 16 chains of 681 or 682 flops, stitched by location from north to 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 In shift mode ``clk`` runs at 4 ns and ``scan_en`` is high, which selects shift on all scan flops and opens all clock gates.
 ``scan_en`` must be low in functional mode.
-Until the chains are stitched, ``scan_out`` is driven low.
+Until the chains are stitched, in the RTL and the synthesized netlist, ``scan_out`` is driven low in every mode and through reset.
+In the stitched netlist ``scan_out[n]`` is the output of the last flop of chain n.
 
 Contention
 ----------

@@ -81,7 +81,7 @@ Of the power, 19.1 and 19.2 mW are the SRAMs (their Liberty figures plus the 3 m
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`.
-It runs sign-off's function checks (lock, design, bench, coverage and mutants) under the 833 ps configuration and lock and design under the 943 ps one, then the flow through scan stitching at 833 ps, the equivalence of the stitched netlist with the RTL, the early sign-off of both grades on the stitched layout and the floorplan check.
+It runs sign-off's function checks (lock, design, bench, coverage and mutants) under the 833 ps configuration and lock and design under the 943 ps one, then the flow through scan stitching at 833 ps, the equivalence of the stitched netlist with the RTL, the early sign-off of both grades on the stitched layout, the floorplan check and the scan output tie check (`make scan-tie`), which holds `scan_out` low in the RTL and the synthesized netlist.
 
 `make signoff` rebuilds everything from the checkout (synthesis, floorplan, power grid, scan, bit-sliced placement, placement, clock tree, routing, fill and GDS, sign-off's extraction and the hand-off views).
 It then runs the whole sign-off of the layout at both grades side by side (`signoff/hawthorn_nse.toml` at 943 ps and `signoff/hawthorn_nse_1200.toml` at 833 ps) and the project's own checks on it (`scripts/signoff_own.sh`).
@@ -89,7 +89,7 @@ It then runs the whole sign-off of the layout at both grades side by side (`sign
 The layout is built at the period in `CORE_PERIOD` (833 ps by default), which is also the constraints' only input.
 `make handoff` collects the GDS, LEF, Liberty per corner, netlist, SPEF per corner (sign-off's extraction, run by `make extraction`), SDC of both modes at both periods for each corner and the placement sites into `build/hawthorn_nse/handoff/`, and doc/integration.rst describes them.
 Stage targets (`make synth`, `make place`, `make route` and so on) redo a stage only when the content of its inputs changes. The layout stamps hold the thread count too, so a make with another `THREADS` than the default 8 rebuilds the layout at that count.
-`make reset-handshake`, `make output-full`, `make views-timing`, `make sram-paths`, `make sram-pins`, `make word-index-check` and `make word-index-proof` are own checks of `make signoff` (outside CI). `make paths` writes the worst paths of the final layout (also part of `make signoff`), `make gates` the enable slack and clock arrivals of every group of clock gates, and `make equiv-placed` and `make equiv-final` prove the stitched and the routed netlist equal to the RTL.
+`make reset-handshake`, `make output-full`, `make views-timing`, `make sram-paths`, `make sram-pins`, `make word-index-check` and `make word-index-proof` are own checks of `make signoff` (outside CI), and so is `make scan-tie`, which CI runs too. `make paths` writes the worst paths of the final layout (also part of `make signoff`), `make gates` the enable slack and clock arrivals of every group of clock gates, and `make equiv-placed` and `make equiv-final` prove the stitched and the routed netlist equal to the RTL.
 `build/` is meant to be a link to a folder outside the checkout.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools listed in [tools/README.rst](tools/README.rst) (synthesis, placement and routing, simulation and equivalence), OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
@@ -100,7 +100,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the reference model, the self-checking bench and the SRAM simulation model |
-| `tests/` | the scan shift, four-state reset and reset handshake benches, the word index checker and its proof, the bad inputs of the checks and the patches they are seen to fail on, and the footprint table of release 1.0 |
+| `tests/` | the scan shift, four-state reset, reset handshake, full output buffer and scan output tie benches, the word index checker and its proof, the bad inputs of the checks and the patches they are seen to fail on, and the footprint table of release 1.0 |
 | `constraints/` | `func.sdc` and `shift.sdc`, with the period as their input |
 | `flow/` | the layout stages in OpenROAD Tcl, with `settings.tcl`, and the SRAM slew ECO of release 2.3, which runs at commit 61bc9f2 |
 | `tools/` | the synthesis script, the tool commands and their versions |
