@@ -78,3 +78,5 @@ release_abe645e,5aac77e,signoff,0.128520,0.000,0.012673,0,0,7814.0,46610,"signof
 release_abe645e_1200,5aac77e,signoff,0.018520,0.000,0.012673,0,0,7814.0,46610,"signoff run signoff/hawthorn_nse_1200.toml --release on the same build: SIGNOFF PASS, 30 checks, goals 5 of 5, record 17 of 17, nothing pending; release 2.4 at 833 ps; runs/reset_tree.rst"
 scan_tie_4d6261c,4d6261c,scan_stitch,not timed,not timed,not timed,,,,43154,"4 threads; reference for the patched run; runs/scan_tie.rst"
 scan_tie_patched,4d6261c with tests/cases/scan_tie/scan_out_high.patch,scan_stitch,not timed,not timed,not timed,,,,43410,"4 threads; no tie-high cell after stitching, scan_out[0] on the last flop of chain 0; placed proof EQUIVALENT, scan shift PASS; runs/scan_tie.rst"
+signoff_f7820c0,f7820c0,signoff,0.128520,0.000,0.012673,0,0,7814.0,46610,"make signoff in a clean clone: final DEF 0590a8bc... as release 2.4; SIGNOFF PASS, 30 checks at 943 ps; 21 of 21 own checks with scan_tie; runs/scan_tie.rst"
+signoff_f7820c0_1200,f7820c0,signoff,0.018520,0.000,0.012673,0,0,7814.0,46610,"the same run under hawthorn_nse_1200 (833 ps): SIGNOFF PASS, 30 checks; runs/scan_tie.rst"

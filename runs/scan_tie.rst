@@ -75,6 +75,21 @@ The rule runs it on a copy of the RTL and then on the synthesized netlist, and C
 
 CI passed on that clone in about 8 minutes, 4 seconds of it in the new check.
 
+Sign-off with the new check
+---------------------------
+
+``make signoff`` at 8 threads in a clean clone of f7820c0 (run ``signoff_f7820c0``) rebuilt the release 2.4 final
+DEF (SHA-256 0590a8bc...) and gave the slack, power and cycle figures of ``record_abe645e``.
+
+.. code-block:: text
+
+   hawthorn_nse       PASS  SIGNOFF PASS hawthorn_nse: 30 passed; not applicable: frozen, antenna, levels, faults (exit 0)
+   hawthorn_nse_1200  PASS  SIGNOFF PASS hawthorn_nse_1200: 30 passed; not applicable: frozen, antenna, levels, faults (exit 0)
+   scan_tie           PASS  SCAN TIE PASS: scan_out low at all 5216 falling edges, 700 in shift and 15 in reset on the synthesized netlist
+   all passed
+
+All 21 own checks passed, and the run took 64 minutes.
+
 Not checked
 -----------
 

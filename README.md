@@ -76,6 +76,7 @@ The figures come from run `record_abe645e` (`make signoff SIGNOFF_FLAGS=--record
 Each configuration passed 29 checks in the record run, where the record check only writes, and 30 in its release run; frozen, antenna, levels and faults do not apply.
 The project's own checks passed on the layout: the scan shift through all 16 chains of the routed, gated netlist, the four-state reset check on the routed netlist, the SLVT share, the floorplan checks after placement (21) and after routing (22), the clock tree check, the LEF check, the Liberty checks at every signal port of each corner, the hand-off timing, the SRAM paths, the SRAM pins, the reset handshake and full output buffer runs, the word index check and its proof, the footprint check against release 1.0 and the drop estimate at placement.
 They ran at f275ffc on the build of `record_abe645e`, since the record run's own checks failed the word index proof, whose harness left the ingest's new reset input open (runs/reset_tree.rst). The reset handshake, full output buffer and four-state reset benches were run again at f17f6a9, after they took their ports from one include, with the same results.
+`make signoff` in a clean clone of f7820c0 (run `signoff_f7820c0`) rebuilt the same final DEF, gave SIGNOFF PASS at both grades with the slack, power and cycle figures above and passed all 21 own checks, among them the scan output tie check (runs/scan_tie.rst).
 Of the power, 19.1 and 19.2 mW are the SRAMs (their Liberty figures plus the 3 mW each that the requirements set for IR), so power and drop are estimates, as is every path through an SRAM, whose timing view is typical only.
 
 ## Building and testing
