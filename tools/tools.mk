@@ -256,17 +256,18 @@ output-full: design.json $(RTL_FILES) tb/nse_sram_access_pkg.sv tb/fakeram_256x1
 # tests/scan_tie_tb.sv: scan_out low at every falling edge in traffic, reset and shift, on a copy of the RTL and then
 # on the synthesized netlist, neither of which is stitched yet. The stitched netlists drive scan_out from the last
 # flop of each chain, which the scan shift simulation checks. With a patch (tests/cases/scan_tie/scan_out_high.patch
-# drives one bit high) only the patched RTL runs.
+# drives one bit high) only the patched RTL runs. SCAN_TIE_NETLIST runs another unstitched netlist.
 SCAN_TIE_DIR := build/scan_tie
 SCAN_TIE_RTL_PATCH ?=
+SCAN_TIE_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: scan-tie
 
-scan-tie: design.json $(RTL_FILES) $(if $(SCAN_TIE_RTL_PATCH),,$(SYNTH_NETLIST)) tb/nse_sram_access_pkg.sv \
+scan-tie: design.json $(RTL_FILES) $(if $(SCAN_TIE_RTL_PATCH),,$(SCAN_TIE_NETLIST)) tb/nse_sram_access_pkg.sv \
   tb/fakeram_256x128.sv tests/scan_tie_tb.sv tests/block_ports.svh $(SCAN_TIE_RTL_PATCH)
 	$(call directed_check,$(SCAN_TIE_DIR),scan_tie_tb,tests/scan_tie_tb.sv,$(SCAN_TIE_RTL_PATCH),SCAN TIE)
 ifeq ($(SCAN_TIE_RTL_PATCH),)
-	$(call rvt_copy,$(SYNTH_NETLIST),$(SCAN_TIE_DIR)/netlist_rvt.v)
+	$(call rvt_copy,$(SCAN_TIE_NETLIST),$(SCAN_TIE_DIR)/netlist_rvt.v)
 	@status=0; \
 	timeout 600 $(SIM) sim $(SIM_OPTIONS) --top scan_tie_tb $(addprefix -v ,$(CELL_MODEL_FILES)) \
 	  tb/nse_sram_access_pkg.sv tb/fakeram_256x128.sv $(SCAN_TIE_DIR)/netlist_rvt.v tests/scan_tie_tb.sv \
