@@ -59,9 +59,10 @@ Test
 The run has 3,000 cycles of random traffic on both streams with a reset in the middle, 700 shift cycles with
 ``scan_en`` high and random ``scan_in``, and a reset and 1,500 cycles of traffic after them.
 It fails when any bit is not a known 0, and also when the run has no shift or no transfer on either stream.
-The rule runs it on a copy of the RTL and then on the synthesized netlist, and CI runs it after the flow.
+The rule runs it on a copy of the RTL and then on the synthesized netlist (or ``SCAN_TIE_NETLIST``), and CI runs it
+after the flow.
 
-.. list-table:: ``make scan-tie`` in CI, clean clone of b6c7847 (run ``ci_b6c7847``)
+.. list-table:: ``make scan-tie`` in CI, clean clone of b6c7847 (run ``ci_b6c7847``), and on the bad inputs
    :header-rows: 1
 
    * - source
@@ -72,6 +73,8 @@ The rule runs it on a copy of the RTL and then on the synthesized netlist, and C
      - the same line, with 101 ingest and 81 output transfers as on the RTL
    * - RTL with ``scan_out_high.patch``
      - ``SCAN TIE FAIL: scan_out not low at 5216 of 5216 falling edges``
+   * - synthesized netlist of the patched RTL, by ``SCAN_TIE_NETLIST`` (the RTL step passes first)
+     - the same failure line
 
 CI passed on that clone in about 8 minutes, 4 seconds of it in the new check.
 
@@ -89,6 +92,7 @@ DEF (SHA-256 0590a8bc...) and gave the slack, power and cycle figures of ``recor
    all passed
 
 All 21 own checks passed, and the run took 64 minutes.
+``SCAN_TIE_NETLIST`` came after this run, and its default is the netlist that the run used.
 
 Not checked
 -----------
