@@ -49,7 +49,7 @@ so the tie-high cell and its buffer leave with it.
 On the patched layout the placed proof (``make equiv-placed``) gave EQUIVALENT, and the scan shift simulation
 (``make scan-sim``) passed, with 16 chains and 256 pattern bits each.
 The two layouts differ in placement, sizing and buffering, since timing-driven global placement started from
-netlists that differ by one cell, and 5,221 of 10,911 flops sit on another chain.
+netlists that differ by one cell, and 5,221 of 10,910 flops sit on another chain.
 No port of the stitched block shows the patch, so the tie can only be tested before stitching.
 
 Test
